@@ -1,6 +1,8 @@
 -- reset handshake of one asynchronous fifo, two words deep
 -- the two clocks tick in any interleaving and either may stop; a bit that changed
--- at the source's last edge may be sampled old or new by the first synchronizer stage
+-- at the source's last edge or reset may be sampled old or new by the first
+-- synchronizer stage. The partner pointer passes a third register (copy) after its
+-- two synchronizer stages, one more than the partner flags.
 
 const
   DEPTH: 2;
@@ -25,6 +27,7 @@ var
   w_ack_was: boolean;
   w_rgray_meta: ptr_t;
   w_rgray_q: ptr_t;
+  w_rcopy: ptr_t;
   w_rpend_meta: boolean;
   w_rpend_q: boolean;
   w_rack_meta: boolean;
@@ -44,6 +47,7 @@ var
   r_ack_was: boolean;
   r_wgray_meta: ptr_t;
   r_wgray_q: ptr_t;
+  r_wcopy: ptr_t;
   r_wpend_meta: boolean;
   r_wpend_q: boolean;
   r_wack_meta: boolean;
@@ -106,24 +110,22 @@ begin
   return now;
 end;
 
-ruleset wg: ptr_t; rg: ptr_t do
 startstate
 begin
   w_rst := true; w_pend := true; w_ack := false; w_bin := 0;
-  w_gray := wg; w_gray_was := wg; w_pend_was := true; w_ack_was := false;
-  w_rgray_meta := 0; w_rgray_q := 0; w_rpend_meta := false; w_rpend_q := false;
+  w_gray := 0; w_gray_was := 0; w_pend_was := true; w_ack_was := false;
+  w_rgray_meta := 0; w_rgray_q := 0; w_rcopy := 0; w_rpend_meta := false; w_rpend_q := false;
   w_rack_meta := false; w_rack_q := false;
   for i: 0..DEPTH-1 do mem[i] := NONE; mem_epoch[i] := 0; endfor;
   next_seq := 0;
   r_rst := true; r_pend := true; r_ack := false; r_bin := 0;
-  r_gray := rg; r_gray_was := rg; r_pend_was := true; r_ack_was := false;
-  r_wgray_meta := 0; r_wgray_q := 0; r_wpend_meta := false; r_wpend_q := false;
+  r_gray := 0; r_gray_was := 0; r_pend_was := true; r_ack_was := false;
+  r_wgray_meta := 0; r_wgray_q := 0; r_wcopy := 0; r_wpend_meta := false; r_wpend_q := false;
   r_wack_meta := false; r_wack_q := false;
   last_pop := NONE;
   last_epoch := 0;
   resets_left := RESETS;
 end;
-endruleset;
 
 -- resets: assertion is asynchronous and touches only the own half
 rule "write reset asserts"
@@ -132,10 +134,14 @@ rule "write reset asserts"
 begin
   resets_left := resets_left - 1;
   w_rst := true;
+  w_gray_was := w_gray;
+  w_pend_was := w_pend;
+  w_ack_was := w_ack;
   w_pend := true;
   w_ack := false;
   w_bin := 0;
-  w_rgray_meta := 0; w_rgray_q := 0;
+  w_gray := 0;
+  w_rgray_meta := 0; w_rgray_q := 0; w_rcopy := 0;
   w_rpend_meta := false; w_rpend_q := false;
   w_rack_meta := false; w_rack_q := false;
 end;
@@ -153,10 +159,14 @@ rule "read reset asserts"
 begin
   resets_left := resets_left - 1;
   r_rst := true;
+  r_gray_was := r_gray;
+  r_pend_was := r_pend;
+  r_ack_was := r_ack;
   r_pend := true;
   r_ack := false;
   r_bin := 0;
-  r_wgray_meta := 0; r_wgray_q := 0;
+  r_gray := 0;
+  r_wgray_meta := 0; r_wgray_q := 0; r_wcopy := 0;
   r_wpend_meta := false; r_wpend_q := false;
   r_wack_meta := false; r_wack_q := false;
 end;
@@ -181,16 +191,13 @@ begin
   n_ack := w_ack;
   if !w_rst then
     open := !w_pend & !w_ack & !w_rpend_q & !w_rack_q;
-    full := used(w_bin, from_gray(w_rgray_q)) = DEPTH;
+    full := used(w_bin, w_rcopy) = DEPTH;
     n_ack := w_rpend_q;
     if w_rpend_q then
       n_bin := 0;
       n_gray := 0;
     endif;
-    if w_pend & w_rack_q then
-      n_gray := 0;
-      if w_gray = 0 then n_pend := false; endif;
-    endif;
+    if w_rack_q then n_pend := false; endif;
     if open & !full & push & next_seq <= LAST_SEQ then
         mem[w_bin % DEPTH] := next_seq;
         mem_epoch[w_bin % DEPTH] := RESETS - resets_left;
@@ -198,6 +205,7 @@ begin
         n_bin := inc(w_bin);
         n_gray := to_gray(inc(w_bin));
     endif;
+    if w_rpend_q then w_rcopy := 0; else w_rcopy := from_gray(w_rgray_q); endif;
     w_rgray_q := w_rgray_meta;
     w_rgray_meta := sample2(r_gray, r_gray_was, m % 4);
     w_rpend_q := w_rpend_meta;
@@ -207,9 +215,6 @@ begin
     r_gray_was := r_gray;
     r_pend_was := r_pend;
     r_ack_was := r_ack;
-  else
-    -- in reset only the exported pointer, which has no reset, keeps clocking
-    n_gray := w_gray;
   endif;
   w_gray_was := w_gray;
   w_pend_was := w_pend;
@@ -234,16 +239,13 @@ begin
   n_ack := r_ack;
   if !r_rst then
     open := !r_pend & !r_ack & !r_wpend_q & !r_wack_q;
-    empty := from_gray(r_wgray_q) = r_bin;
+    empty := r_wcopy = r_bin;
     n_ack := r_wpend_q;
     if r_wpend_q then
       n_bin := 0;
       n_gray := 0;
     endif;
-    if r_pend & r_wack_q then
-      n_gray := 0;
-      if r_gray = 0 then n_pend := false; endif;
-    endif;
+    if r_wack_q then n_pend := false; endif;
     if open & !empty & pop then
         word := mem[r_bin % DEPTH];
         assert word != NONE "a slot that was never written is popped";
@@ -254,6 +256,7 @@ begin
         n_bin := inc(r_bin);
         n_gray := to_gray(inc(r_bin));
     endif;
+    if r_wpend_q then r_wcopy := 0; else r_wcopy := from_gray(r_wgray_q); endif;
     r_wgray_q := r_wgray_meta;
     r_wgray_meta := sample2(w_gray, w_gray_was, m % 4);
     r_wpend_q := r_wpend_meta;
@@ -275,10 +278,10 @@ end;
 endruleset;
 
 invariant "an open write half never counts more words than the fifo holds"
-  w_rst | w_pend | w_ack | w_rpend_q | w_rack_q | used(w_bin, from_gray(w_rgray_q)) <= DEPTH;
+  w_rst | w_pend | w_ack | w_rpend_q | w_rack_q | (used(w_bin, w_rcopy) <= DEPTH);
 
 invariant "an open read half never sees more words than the fifo holds"
-  r_rst | r_pend | r_ack | r_wpend_q | r_wack_q | used(from_gray(r_wgray_q), r_bin) <= DEPTH;
+  r_rst | r_pend | r_ack | r_wpend_q | r_wack_q | (used(r_wcopy, r_bin) <= DEPTH);
 
 liveness "both halves can reopen"
   !w_rst & !r_rst & !w_pend & !w_ack & !w_rpend_q & !w_rack_q & !r_pend & !r_ack & !r_wpend_q & !r_wack_q;
