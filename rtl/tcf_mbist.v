@@ -1,0 +1,202 @@
+module tcf_mbist (
+  input              clk,
+  input              rst_n,
+  input              scan_en,
+  input              start,
+  output             busy,
+  output             done,
+  output     [7:0]   fail,
+  output             bist_busy_req,
+  output             bist_en,
+  output             bist_men,
+  output             bist_wen,
+  output             bist_ren,
+  output     [7:0]   bist_addr,
+  output     [63:0]  bist_din,
+  input  [8*64-1:0]  bist_dout,
+  output             clear
+);
+
+  localparam IDLE = 3'd0;
+  localparam ENTER_FIRST = 3'd1;
+  localparam ENTER_SECOND = 3'd2;
+  localparam ARM = 3'd3;
+  localparam MARCH = 3'd4;
+  localparam DISARM = 3'd5;
+  localparam LEAVE = 3'd6;
+  localparam FLUSH = 3'd7;
+
+  // March C- elements, all ascending except 3 and 4:
+  // 0 w0, 1 r0 w1, 2 r1 w0, 3 r0 w1, 4 r1 w0, 5 r0
+  localparam LAST_ELEMENT = 3'd5;
+
+  reg [2:0] state;
+  reg [2:0] element;
+  reg       phase;
+  reg [7:0] address;
+  reg       done_flag;
+  reg [7:0] fail_flag;
+  reg       port_en;
+  reg       port_men;
+  reg       port_wen;
+  reg       port_ren;
+  reg [1:0] compare_stage;
+  reg [1:0] expect_stage;
+
+  // every register holds while the test is idle
+  wire active;
+  wire bist_clk;
+
+  assign active = (state != IDLE) | start;
+
+  tcf_clock_gate u_gate (
+    .clk(clk),
+    .enable(active),
+    .scan_en(scan_en),
+    .gclk(bist_clk)
+  );
+
+  // march sequencing
+  wire descending;
+  wire paired;
+  wire last_address;
+  wire step_done;
+  wire next_descending;
+
+  assign descending = (element == 3'd3) | (element == 3'd4);
+  assign paired = (element != 3'd0) & (element != LAST_ELEMENT);
+  assign last_address = descending ? (address == 8'd0) : (address == 8'd255);
+  assign step_done = ~paired | phase;
+  assign next_descending = (element == 3'd2) | (element == 3'd3);
+
+  reg [2:0] state_next;
+  reg [2:0] element_next;
+  reg       phase_next;
+  reg [7:0] address_next;
+
+  always @(*) begin
+    state_next = state;
+    element_next = element;
+    phase_next = phase;
+    address_next = address;
+    case (state)
+      IDLE: begin
+        if (start) begin
+          state_next = ENTER_FIRST;
+        end
+      end
+      ENTER_FIRST: begin
+        state_next = ENTER_SECOND;
+      end
+      ENTER_SECOND: begin
+        state_next = ARM;
+      end
+      ARM: begin
+        state_next = MARCH;
+        element_next = 3'd0;
+        phase_next = 1'b0;
+        address_next = 8'd0;
+      end
+      MARCH: begin
+        if (!step_done) begin
+          phase_next = 1'b1;
+        end else begin
+          phase_next = 1'b0;
+          if (!last_address) begin
+            address_next = descending ? address - 8'd1 : address + 8'd1;
+          end else if (element == LAST_ELEMENT) begin
+            state_next = DISARM;
+          end else begin
+            element_next = element + 3'd1;
+            address_next = {8{next_descending}};
+          end
+        end
+      end
+      DISARM: begin
+        state_next = LEAVE;
+      end
+      LEAVE: begin
+        state_next = FLUSH;
+      end
+      default: begin
+        state_next = IDLE;
+      end
+    endcase
+  end
+
+  // port controls come straight from registers
+  wire march_next;
+  wire read_next;
+
+  assign march_next = state_next == MARCH;
+  assign read_next = march_next & ~phase_next & (element_next != 3'd0);
+
+  always @(posedge bist_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      element <= 3'd0;
+      phase <= 1'b0;
+      address <= 8'd0;
+      port_en <= 1'b0;
+      port_men <= 1'b0;
+      port_wen <= 1'b0;
+      port_ren <= 1'b0;
+    end else begin
+      state <= state_next;
+      element <= element_next;
+      phase <= phase_next;
+      address <= address_next;
+      port_en <= (state_next == ARM) | march_next | (state_next == DISARM);
+      port_men <= march_next;
+      port_wen <= march_next & ~read_next;
+      port_ren <= read_next;
+    end
+  end
+
+  // compare on the registered A_DOUT, two cycles after the read
+  // odd elements write ones and even elements zeros, and every read expects
+  // the opposite of its element's write value, so element[0] sets both
+  wire [7:0] mismatch;
+
+  genvar bank;
+  generate
+    for (bank = 0; bank < 8; bank = bank + 1) begin : g_compare
+      wire [63:0] word;
+
+      assign word = bist_dout[bank*64 +: 64];
+      assign mismatch[bank] = expect_stage[1] ? ~&word : |word;
+    end
+  endgenerate
+
+  always @(posedge bist_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      compare_stage <= 2'b00;
+      expect_stage <= 2'b00;
+      fail_flag <= 8'd0;
+      done_flag <= 1'b0;
+    end else begin
+      compare_stage <= {compare_stage[0], port_ren};
+      expect_stage <= {expect_stage[0], ~element[0]};
+      if (state == IDLE) begin
+        fail_flag <= 8'd0;
+        done_flag <= 1'b0;
+      end else begin
+        fail_flag <= fail_flag | (mismatch & {8{compare_stage[1]}});
+        done_flag <= state == FLUSH;
+      end
+    end
+  end
+
+  assign busy = state != IDLE;
+  assign bist_busy_req = busy;
+  assign done = done_flag;
+  assign fail = fail_flag;
+  assign bist_en = port_en;
+  assign bist_men = port_men;
+  assign bist_wen = port_wen;
+  assign bist_ren = port_ren;
+  assign bist_addr = address;
+  assign bist_din = {64{element[0]}};
+  assign clear = state == FLUSH;
+
+endmodule

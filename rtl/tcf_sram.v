@@ -1,0 +1,38 @@
+module tcf_sram (
+  input         clk,
+  input         men,
+  input         wen,
+  input         ren,
+  input  [7:0]  addr,
+  input  [63:0] din,
+  output [63:0] dout,
+  input         bist_en,
+  input         bist_men,
+  input         bist_wen,
+  input         bist_ren,
+  input  [7:0]  bist_addr,
+  input  [63:0] bist_din
+);
+
+  // A_DLY tied high as the datasheet recommends
+  RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
+    .A_CLK(clk),
+    .A_MEN(men),
+    .A_WEN(wen),
+    .A_REN(ren),
+    .A_ADDR(addr),
+    .A_DIN(din),
+    .A_DLY(1'b1),
+    .A_DOUT(dout),
+    .A_BM({64{1'b1}}),
+    .A_BIST_CLK(clk),
+    .A_BIST_EN(bist_en),
+    .A_BIST_MEN(bist_men),
+    .A_BIST_WEN(bist_wen),
+    .A_BIST_REN(bist_ren),
+    .A_BIST_ADDR(bist_addr),
+    .A_BIST_DIN(bist_din),
+    .A_BIST_BM({64{1'b1}})
+  );
+
+endmodule
