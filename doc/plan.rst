@@ -1,0 +1,532 @@
+Plan
+====
+
+Baluster-TCF is a 16-channel timing-capture chip for a benchtop logic
+analyzer, built in IHP SG13G2. Each channel is sampled at 200 MS/s from an
+external comparator front end. The chip removes each channel's calibrated
+skew, flags pulses narrower than a programmed period and stores a 64-bit
+record for every 5 ns instant at which some channel changes. Up to 2,048
+records wait in eight SRAM banks and leave on an 8-bit source-synchronous bus
+to the acquisition FPGA. An SPI port reaches the registers and starts the
+memory BIST. Four parts serve the 64 channels of one instrument.
+
+The chip is implemented flat as one level, ``tcf_chip``, which holds the
+79-pad ring and the core module ``tcf_core``. The design is planned at about
+29,000 standard cells and eight SRAM macros. What is seen at the pads and
+registers is specified in :doc:`interface`, :doc:`registers` and
+:doc:`pinout`.
+
+Data path
+---------
+
+A sample word carries two instants of every channel, 5 ns apart. The core
+takes one word per core cycle whenever one is waiting, which is about three
+cycles in four, and passes it through a pipeline of fixed depth.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 22 56
+
+   * - Stage
+     - Clock
+     - Unit
+     - Work
+   * - capture
+     - samp_clk
+     - ``tcf_capture``
+     - Registers the 32 sample pads at the pad row and writes the word into
+       the sample FIFO (32 bits, 8 words).
+   * - pop
+     - core_clk
+     - ``tcf_async_fifo``
+     - Reads every word as soon as it is visible to the core, whether
+       capture is enabled or not.
+   * - deskew
+     - core_clk
+     - ``tcf_deskew``
+     - Shifts both instants of each channel into a history of
+       ``DESKEW_DEPTH`` + 1 flops and selects two outputs at the channel's
+       delay. Two cycles of latency on every channel.
+   * - glitch
+     - core_clk
+     - ``tcf_glitch``
+     - Updates each channel's run-length counter for both instants and
+       compares every ended run with the glitch period. One cycle.
+   * - compress
+     - core_clk
+     - ``tcf_compressor``
+     - Registers all lanes once, finds the changed instants (0, 1 or 2 per
+       word), attaches the 32-bit timestamp and forms the records.
+   * - write
+     - core_clk
+     - ``tcf_record_buffer``
+     - Writes up to two records per cycle into two different banks.
+   * - drain read
+     - core_clk
+     - ``tcf_record_buffer``, ``tcf_drain``
+     - Reads the oldest record in a cycle in which its bank is free and
+       pushes it into the record FIFO (64 bits, 4 words).
+   * - output
+     - samp_clk
+     - ``tcf_drain``
+     - Sends each record as eight bytes on ``rec_d`` with ``rec_valid``,
+       one record per eight clocks while records wait.
+
+The run-length update with its window compare, the timestamp increment and
+the write pointer update each close in one core cycle, because every word
+depends on the one before it. The other stages may be pipelined further, but
+the depth is fixed in the RTL and is equal on all 16 lanes, together with the
+word valid and the timestamp. Placement may move a pipeline register but
+never adds one to some lanes only, because that would shift those channels by
+whole instants. The compressor's input register is the stage that carries
+the lanes from the channel slices (up to 1.4 mm away) to the centre.
+
+At two records per word the compressor produces 200 million records a
+second, and the drain takes 12.5 million. The buffer absorbs bursts and
+overwrites its oldest records when it is full.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 27 13 13 34
+
+   * - Clock
+     - Source
+     - Period in func, bist
+     - Setup uncertainty
+     - Registers
+   * - ``core_clk``
+     - input pad, north edge centre
+     - 7.5 ns
+     - 0.225 ns
+     - FIFO read sides, deskew, glitch, compressor, record buffer, drain
+       read, registers, BIST
+   * - ``samp_clk``
+     - input pad, south edge, centre of the sample group
+     - 10 ns
+     - 0.3 ns
+     - input capture, sample FIFO write side, record FIFO read side,
+       serializer, record output registers
+   * - ``rec_clk``
+     - generated on its output pad from ``samp_clk``
+     - 10 ns
+     - 0.3 ns
+     - none on chip. It is forwarded with ``rec_d`` and ``rec_valid``.
+   * - ``spi_sclk``
+     - input pad, west edge
+     - 50 ns
+     - 1.5 ns
+     - SPI frame logic and the SPI half of the request handshake
+
+The three source clocks are asynchronous to each other. Setup uncertainty is
+3% of the period and hold uncertainty is 50 ps on every clock. The
+constraints name these four clocks in every mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 30 48
+
+   * - Mode
+     - scan_en
+     - Clocks
+     - Notes
+   * - ``func``
+     - 0
+     - periods above
+     - BIST idle, SRAMs on their functional ports
+   * - ``shift``
+     - 1
+     - every clock at 50 ns, 1.5 ns setup uncertainty
+     - clock gates opened by their test input, reset synchronizers bypassed
+   * - ``bist``
+     - 0
+     - periods above
+     - BIST active by case analysis, SRAMs on their BIST ports
+
+Crossings
+~~~~~~~~~
+
+Every signal between clock domains passes through one of the crossings
+below. Each one has its own reset region, described in :doc:`interface`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 22 53
+
+   * - Crossing
+     - Direction
+     - Structure
+   * - sample FIFO
+     - samp_clk to core_clk
+     - ``tcf_async_fifo``, 32 bits by 8 words, Gray pointers through
+       ``tcf_sync`` and a pointer copy register
+   * - record FIFO
+     - core_clk to samp_clk
+     - ``tcf_async_fifo``, 64 bits by 4 words
+   * - FIFO reset request and acknowledge
+     - both ways
+     - one pend and one acknowledge flag per half, through ``tcf_sync``
+   * - SPI request
+     - spi_sclk to core_clk
+     - request toggle through ``tcf_sync``, with the write bit, address and
+       write data held until the acknowledge
+   * - SPI acknowledge
+     - core_clk to spi_sclk
+     - acknowledge toggle through ``tcf_sync``, with the read data held
+   * - SPI handshake reset
+     - core reset to spi_sclk
+     - ``rst_n`` released on ``spi_sclk`` by ``tcf_reset_sync``
+
+The constraints give the Gray pointer buses and the held handshake data a
+maximum data-path delay of one period of the receiving clock, so that no
+crossing is left unconstrained.
+
+Floorplan
+---------
+
+The die is about 4,440 um wide and, at the current estimate, about 1,382 um
+high. Both sizes are derived under `Sizes and margins`_. The pad ring holds
+79 pads of 80 by 180 um with ``sg13g2_Corner`` cells and pad fillers. The
+south edge carries the sample bus, the record bus, both forwarded clocks,
+``rec_valid`` and four I/O supply pads, in the order of the previous part,
+because the board, front end and FPGA carry over. Core supply pads stand only
+on the north, east and west edges. :doc:`pinout` lists every pad.
+
+The core box starts 370 um inside each die edge, which is the 140 um bond pad
+and seal ring offset, the 180 um pad depth and 50 um for the core ring and
+its clearance.
+
+SRAM band
+~~~~~~~~~
+
+The eight macros (``RM_IHPSG13_1P_256x64_c2_bm_bist``, 784.48 by 118.78 um)
+form a band along the north side of the core in two rows of four that face
+each other. The upper row is placed R0, so its pins are on its lower edge.
+The lower row is placed MX, so its pins are on its upper edge. The channel of
+130 um between the facing edges holds the bank input registers, write
+steering, hold delay cells, read registers and BIST compare of each facing
+pair. The record buffer control and the BIST controller sit at the centre of
+the channel.
+
+Across the core width the four columns take 3,138 um. The remaining 562 um
+give three gaps of about 140 um between columns and about 70 um at each end.
+The central gap lies on the die's centre line under the ``core_clk`` pad and
+carries the core clock trunk. The other gaps carry the record and read buses
+between the channel and the logic band. Every macro has a 10 um halo.
+
+Logic band
+~~~~~~~~~~
+
+The logic band fills the south part of the core, because the capture,
+deskew and compressor logic must sit by the sample pads. Each channel's slice
+(capture flops, FIFO column, deskew history and glitch counter) sits above
+its two pads, about 165 um wide. The deskew history and its clock buffers are
+therefore spread over 2.6 mm instead of clustering. The compressor and
+timestamp sit at the middle of the sample group, above ``samp_clk``. The
+drain sits above the record pads, and the SPI and register file at the west
+end of the band.
+
+Layers
+~~~~~~
+
+Signals use Metal1 to Metal5. TopMetal1 and TopMetal2 carry the power grid.
+The SRAMs block Metal1 to Metal4, so only Metal5 crosses a macro, where it
+also carries the straps that feed the macro. Buses between the channel and
+the logic band use the gaps between columns.
+
+Clock trees
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Clock
+     - Tree
+   * - ``core_clk``
+     - Enters at the north centre, runs down the central macro gap to the
+       logic band and spreads east and west on a balanced trunk. A branch
+       along the SRAM channel reaches the macro clock pins (``A_CLK`` and
+       ``A_BIST_CLK`` of each macro) and the bank registers.
+   * - ``samp_clk``
+     - A balanced spine along the south pad row from the middle of the
+       sample group. It reaches the capture registers and, further east, the
+       record output registers and the ``rec_clk`` pad.
+   * - ``rec_clk``
+     - The record output registers and the ``rec_clk`` pad driver hang on
+       one leaf buffer of the ``samp_clk`` spine.
+   * - ``spi_sclk``
+     - A small tree at the west end of the logic band.
+
+Skew stays within 0.6 ns in each domain and insertion delay within 3.5 ns
+from the pad. Registers on port paths lie within 300 ps of their domain's
+mean arrival. The design is clock-gated throughout with ``tcf_clock_gate``
+(``sg13g2_slgcp_1``) on every group of eight or more register bits that load
+under one enable, and ``scan_en`` drives the test input of every gate.
+
+Power grid
+----------
+
+Core supply comes only from the five VDD and five VSS pads on the north, east
+and west edges. The capture and deskew logic by the south pads toggles
+hardest and is the point of the grid farthest from every supply pad. The
+grid has these parts:
+
+- a wide core ring on TopMetal1 and TopMetal2,
+- TopMetal1 straps (vertical) and TopMetal2 straps (horizontal), with a
+  denser pitch over the south band,
+- Metal5 straps across every macro, joining its Metal4 ``VDD!``,
+  ``VDDARRAY!`` and ``VSS!`` pins,
+- Metal1 rails along the standard-cell rows.
+
+TopMetal2 shapes keep 5 um apart where either of them is wider than 5 um and
+they run side by side for more than 50 um. This is the kit's TM2.bR. It
+applies between ring and strap and between straps of mixed width as well as
+between wide straps. The kit's deck checks TM2.bR only among its recommended
+rules, so the project measures it with its own check.
+
+The limit is 2% static drop per rail at 1.25 times the power-virus power,
+at every instance and at each SRAM's supply pins, and it must still hold
+after the last grid or clock change. Static drop is linear in the current,
+so at the virus power itself the limit is 2% / 1.25 = 1.6%, and the sign-off
+run at the virus power is held to 1.6%. The virus activity comes from two
+bench runs. ``+test=virus`` toggles every channel at every instant, which
+leaves the sample words constant. ``+test=virus_data`` sends two-instant
+pulses with half the channels offset by one instant and a glitch period of
+3, so the data path switches while the run still writes two records per
+word. The grid is signed off at the higher power of the two. The chip is
+flat, so the whole limit belongs to this one level.
+
+Timing budget
+-------------
+
+Setup is closed at the slow corner (1.08 V, 125 C) with 5% OCV, and hold at
+the slow and fast corners, in every mode. The port budgets are given in
+:doc:`interface`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Path
+     - Budget and how it is met
+   * - SRAM read
+     - ``A_DOUT`` goes straight into a read register beside each macro. See
+       `SRAM budgets`_.
+   * - SRAM inputs
+     - Address, data and enables are registered beside each macro, with
+       delay for the macro's hold. See `SRAM budgets`_.
+   * - sample inputs
+     - The capture registers sit at the pads. The clock's insertion delay
+       makes hold the hard side, so hold is met with delay on the data.
+   * - record outputs
+     - One leaf buffer for the output registers and the ``rec_clk`` driver,
+       and a fixed delay on the data. See `Record output delay`_.
+   * - SPI
+     - Half the SPI period each way, with ``spi_miso`` launched on the
+       rising edge.
+
+Scan
+----
+
+Full scan covers every flop. There are five chains, each within one clock
+domain. Chains 0 to 2 are balanced in length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 22 22 30
+
+   * - Chain
+     - Clock
+     - Input
+     - Output
+     - Contents
+   * - 0, 1, 2
+     - ``core_clk``
+     - ``scan_in[2:0]``, north
+     - ``scan_out[2:0]``, north
+     - every core register
+   * - 3
+     - ``samp_clk``
+     - ``scan_in[3]``, east
+     - ``scan_out[3]``, north
+     - capture, FIFO write and record FIFO read halves, serializer, output
+       registers
+   * - 4
+     - ``spi_sclk``
+     - ``scan_in[4]``, east
+     - ``scan_out[4]``, east
+     - SPI frame logic and the SPI half of the handshake
+
+Shift runs at 50 ns on every clock with ``scan_en`` high. No chain ends on
+a synchronizer's first stage. Every clock gate opens on ``scan_en``, and each
+reset synchronizer passes its pad reset straight through while ``scan_en`` is
+high.
+
+The reset synchronizers are in the chains, and their bypass ends when
+``scan_en`` falls for capture. Every scan load must therefore put 1 in every
+reset-synchronizer flop, as the test rule in :doc:`integration` states. The
+scan shift simulation flushes a pattern through every chain. A simulation
+that loads a pattern, lowers ``scan_en``, captures and unloads is planned.
+
+Sizes and margins
+-----------------
+
+Die width
+~~~~~~~~~
+
+The width is set by the 47 pads of the south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Width
+   * - 47 pads of 80 um
+     - 3,760 um
+   * - two corner cells of 180 um
+     - 360 um
+   * - bond pad and seal ring offset, 140 um on each side
+     - 280 um
+   * - pad fillers between the pads
+     - about 40 um
+   * - die width
+     - 4,440 um
+
+The core width is 4,440 um less 370 um on each side, which gives 3,700 um.
+
+Core height
+~~~~~~~~~~~
+
+Utilization is the area of cells and macros over the core area, and it is
+planned at 52%. The core height is therefore
+
+.. math::
+
+   H = \frac{A_\mathrm{cells} + A_\mathrm{macros}}{0.52 \times 3700\ \mathrm{um}}
+
+with :math:`A_\mathrm{macros} = 8 \times 784.48 \times 118.78 = 745{,}444\
+\mathrm{um^2}`. The cell area :math:`A_\mathrm{cells}` is the one figure still
+to come. It is measured at the first synthesis, after ``DESKEW_DEPTH`` has
+been set within 24 to 48 to bring the cell count nearest 29,000, and the
+height is fixed from it at RTL freeze.
+
+Until then the planning estimate of 0.49 mm\ :sup:`2` for 29,000 cells
+stands in for it. **This is an estimate and is replaced by the measured
+area.** With it the core is 642 um high, the die 642 + 2 x 370 = 1,382 um
+high, and the die area about 6.14 mm\ :sup:`2`.
+
+At the estimate the SRAM band with its outer halos takes 388 um of the
+height (10 + 118.78 + 130 + 118.78 + 10 um), which leaves about 254 um for
+the logic band. The standard cells then fill about a third of the core area
+outside the macros and their halos. The west and east pad rows are about
+742 um long, which holds their six pads of 80 um each.
+
+SRAM channel density
+~~~~~~~~~~~~~~~~~~~~
+
+Each macro has 346 signal pins, almost all on Metal2 along its pin edge, so a
+facing pair puts about 690 pins into the channel. The cells beside each bank
+(input registers for 75 bits, a 64-bit read register, hold delay cells,
+write steering and BIST compare) are estimated at about 13,450 um\ :sup:`2`,
+which is 26,900 um\ :sup:`2` per facing pair. The 130 um channel less the two
+10 um halos leaves 110 um of rows along the 784.48 um of a column, which is
+86,300 um\ :sup:`2`. The channel is therefore about 31% full, under the 40%
+at which it is sized. A 70 um channel would have been 69% full, and 40 um
+channels between SRAMs have failed global routing on this kit. The first
+placement and global route give the measured density and overflow.
+
+FIFO depths
+~~~~~~~~~~~
+
+The sample FIFO holds 8 words. The core pops every word as soon as it sees
+it, so the write half only holds the words of one pointer round trip. A word
+becomes visible to the core at most three core edges after it is written
+(22.5 ns in the two-flop write pointer synchronizer and the pointer copy
+register), it is popped in that cycle (7.5 ns), and the freed slot reaches
+the write half at most three samp_clk edges later (30 ns). In those 60 ns at
+most six words are written, so the write half sees at most six of its eight
+slots in use. The depth is a power of two for the Gray pointers. The core's
+133 MHz against 100 MHz of words leaves the read side idle about one cycle in
+four.
+
+The record FIFO holds 4 words. The serializer needs one record per 80 ns,
+which is one per 10.7 core cycles. After it takes a record, the freed slot
+is refilled through this loop:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Worst case
+   * - read pointer synchronizer and copy register into core_clk
+     - 22.5 ns
+   * - wait for a drain read opportunity (see below)
+     - 30 ns
+   * - bank input register, macro access, read register, FIFO write
+     - 30 ns
+   * - write pointer synchronizer and copy register into samp_clk
+     - 30 ns
+   * - total
+     - 112.5 ns
+
+Four words keep three records ready behind the serializer, which covers
+240 ns, more than twice the loop. A credit count of free slots against reads
+in flight keeps the FIFO from overflowing.
+
+Drain read opportunity in a full buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In a full buffer record r and record r + 2048 share bank and address, so the
+oldest record's bank is the one that the next write uses. The drain read
+therefore goes only in a cycle without a record write. Records are written a
+fixed number of cycles after their word's pop, so every core cycle without a
+pop gives one such cycle. A word written at time t becomes visible to the
+core 15 to 22.5 ns later, at the second or third core edge after it, and is
+popped in the cycle that starts there. The pops in any
+N consecutive core cycles therefore come from words written within a span of
+7.5 N ns. Four cycles span 30 ns, in which at most three words are written
+10 ns apart, so at least one cycle in every four carries no record write.
+The drain needs a read once per 10.7 cycles.
+
+Record output delay
+~~~~~~~~~~~~~~~~~~~
+
+At the fast corner with zero hold at the receiver, the record outputs fail
+hold without help, because the output pad's rise and fall delays differ and
+OCV acts on 2 to 4 ns of pad delay. The ``rec_clk`` pad rises in 1.83 ns
+(1.92 ns derated) and a falling data pad takes 1.46 ns (1.38 ns derated).
+With 0.21 ns for the output register's launch and 0.05 ns of hold
+uncertainty, the hold slack is 0.21 + 1.38 - 1.92 - 0.05 = -0.38 ns.
+
+``rec_d`` and ``rec_valid`` therefore get a fixed delay of at least 0.8 ns at
+the fast corner, which gives +0.42 ns of hold slack. The same delay is slower
+at the slow corner and takes the setup slack into 10 pF from about 3 ns to
+about 1.3 ns. The output registers and the ``rec_clk`` pad driver share one
+leaf buffer so that no clock skew adds to either side. These figures are
+estimates from the kit's pad and cell models, and the sign-off timing at
+every corner replaces them.
+
+SRAM budgets
+~~~~~~~~~~~~
+
+The macro is used with ``A_DLY`` tied high and ``A_BM`` all ones. At the slow
+corner ``A_DOUT`` is valid 5.3 ns after the clock. With 5% derate (0.27 ns)
+and 0.225 ns of setup uncertainty, 7.5 - 5.3 - 0.27 - 0.225 = 1.7 ns remain
+for the skew between the macro clock pin and the read register and for the
+register's setup. No logic stands between ``A_DOUT`` and its register.
+
+On its inputs the macro needs about 1.0 ns of hold on ``A_DIN`` and ``A_ADDR``
+and about 0.4 ns on ``A_MEN``, ``A_WEN`` and ``A_REN`` at the slow corner,
+against about 0.3 ns of clock-to-output of the bank input registers. Each
+input is therefore given delay cells by hold repair, which keeps every bank
+register on the rising edge and in the ordinary scan chains. Launching the
+inputs on the falling edge would add half a period (3.75 ns) to the hold
+margin instead, at the cost of the same amount of setup and a lock-up latch in
+every chain that mixes edges. The macro's hold is smaller at the fast corner,
+so the slow corner sets the delay. These figures are taken from the kit's
+characterization of the macro and are confirmed by the sign-off timing.
