@@ -1,5 +1,5 @@
 module tcf_core #(
-  parameter DESKEW_DEPTH = 32
+  parameter DESKEW_DEPTH = 48
 ) (
   input         core_clk,
   input         rst_n,
