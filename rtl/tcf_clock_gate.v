@@ -1,0 +1,15 @@
+module tcf_clock_gate (
+  input  clk,
+  input  enable,
+  input  scan_en,
+  output gclk
+);
+
+  sg13g2_slgcp_1 u_cell (
+    .CLK(clk),
+    .GATE(enable),
+    .SCE(scan_en),
+    .GCLK(gclk)
+  );
+
+endmodule
