@@ -1,0 +1,15 @@
+set core_period 7.5
+set samp_period 10.0
+set spi_period 50.0
+source [file join [file dirname [info script]] tcf_chip_common.sdc]
+
+# the memory test runs with scan off, as in the functional mode
+set_case_analysis 0 [get_ports scan_en]
+
+# the banks run on their bist ports for the whole test
+set_case_analysis 1 [get_pins -hierarchical */A_BIST_EN]
+
+# the tester strobes scan_out only during shift, which the shift mode times at
+# 50 ns; here the ports carry functional registers that nothing samples, and
+# their hold check stays
+set_false_path -setup -to [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
