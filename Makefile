@@ -1,0 +1,96 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD ?= build
+DESIGN = tcf_chip
+OUT = $(BUILD)/$(DESIGN)
+STAMPS = $(BUILD)/stamps
+ORFS_RESULTS = $(BUILD)/orfs/results/ihp-sg13g2/$(DESIGN)/base
+ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(DESIGN).mk WORK_HOME=$(abspath $(BUILD))/orfs
+OPENROAD = openroad -no_init -exit
+
+.PHONY: all synth floorplan place ci-flow check-floorplan test-check-floorplan early clean FORCE
+all: ci-flow
+
+# A stage is redone when the content of its inputs changes, never by file date:
+# its stamp holds the sums of its files, the tool version and the settings given
+# on the command line, and is rewritten only when they differ. Each stage depends
+# on its stamp and on the result of the stage before it.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); $(2); echo '$(MAKEOVERRIDES)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+RTL = $(or $(VERILOG_FILES),$(sort $(wildcard rtl/*.v)))
+SDC = constraints/$(DESIGN)_flow.sdc constraints/$(DESIGN)_common.sdc
+SETUP = flow/$(DESIGN).mk
+SYNTH_INPUTS = $(RTL) $(SDC) $(SETUP) flow/synth.mk flow/synth_keep_pads.tcl
+FLOORPLAN_INPUTS = $(SETUP) flow/floorplan.mk flow/place.mk flow/outline.tcl flow/pad_rules.tcl \
+  flow/pad_ring.tcl flow/sram_band.tcl flow/sram_keepout.tcl flow/tracks.tcl flow/route_layers.tcl \
+  flow/scan.tcl flow/pdn.tcl flow/pdn_pads.tcl
+PLACE_INPUTS = $(SETUP) flow/place.mk flow/pre_detail_place.tcl
+
+# synthesis
+synth: $(OUT)/synth.v
+
+$(STAMPS)/synth.sum: FORCE
+	$(call stamp,$(SYNTH_INPUTS),yosys -V)
+
+$(OUT)/synth.v: $(STAMPS)/synth.sum
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	@mkdir -p $(@D)
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+
+# floorplan: outline, pad ring, sram band, scan flops, power grid
+floorplan: $(ORFS_RESULTS)/2_floorplan.odb
+
+$(STAMPS)/floorplan.sum: FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS),openroad -version)
+
+$(ORFS_RESULTS)/2_floorplan.odb: $(OUT)/synth.v $(STAMPS)/floorplan.sum
+	$(ORFS) do-floorplan
+
+# placement, legalized, before the clock tree
+place: $(OUT)/placed.odb
+
+$(STAMPS)/place.sum: FORCE
+	$(call stamp,$(PLACE_INPUTS),openroad -version)
+
+$(OUT)/placed.odb: $(ORFS_RESULTS)/2_floorplan.odb $(STAMPS)/place.sum
+	$(ORFS) do-place
+	cp $(ORFS_RESULTS)/3_place.sdc $(OUT)/placed.sdc
+	cp $(ORFS_RESULTS)/3_place.odb $@
+
+# clock tree, routing and gds
+
+# checks on the placed design
+ci-flow: $(OUT)/placed.odb
+	$(ORFS) TCF_PLACED=$(abspath $<) RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks run
+
+PLAN = $(SETUP) flow/floorplan.mk
+CHECK_FLOORPLAN = $(OPENROAD) flow/check_floorplan.tcl
+
+check-floorplan: $(OUT)/placed.odb
+	TCF_PLACED=$< TCF_SETTINGS="$(PLAN)" $(CHECK_FLOORPLAN) 2>&1 | tee $(OUT)/check_floorplan.log
+
+# each case holds one wrong setting, which the floorplan check must reject
+test-check-floorplan: $(OUT)/placed.odb
+	@for case in tests/cases/floorplan_*.mk; do \
+	  log=$(OUT)/$$(basename $$case .mk).log; \
+	  if TCF_PLACED=$< TCF_SETTINGS="$(PLAN) $$case" $(CHECK_FLOORPLAN) > $$log 2>&1; then \
+	    echo "FAIL $$case was accepted"; exit 1; \
+	  fi; \
+	  grep '^MISS' $$log; echo "PASS $$case was rejected"; \
+	done
+
+# sign-off
+early: $(OUT)/placed.odb
+	signoff run signoff/$(DESIGN).toml --early $<
+
+# verification
+
+clean:
+	rm -rf $(BUILD)/orfs $(OUT) $(STAMPS)
