@@ -88,9 +88,44 @@ test-check-floorplan: $(OUT)/placed.odb
 
 # sign-off
 early: $(OUT)/placed.odb
-	signoff run signoff/$(DESIGN).toml --early $<
+	signoff run signoff/$(DESIGN).toml --early $< --out $(BUILD)/signoff/early
 
 # verification
+.PHONY: unit model function ci
+
+unit:
+	tests/unit/run.sh
+
+# murphi models of the fifo reset handshake and the record buffer; outside CI
+MODELS = fifo_reset record_buffer
+
+model:
+	@mkdir -p $(BUILD)/model
+	@for name in $(MODELS); do \
+	  rumur --deadlock-detection off --output $(BUILD)/model/$$name.c model/$$name.m && \
+	  cc -O2 -mcx16 -o $(BUILD)/model/$$name $(BUILD)/model/$$name.c -lpthread && \
+	  timeout 300 $(BUILD)/model/$$name --threads 4 > $(BUILD)/model/$$name.log 2>&1; \
+	  grep -q 'No error found' $(BUILD)/model/$$name.log || { echo "FAIL model $$name"; exit 1; }; \
+	  echo "PASS model $$name: $$(grep -m1 'states,' $(BUILD)/model/$$name.log | sed 's/^ *//')"; \
+	done
+
+# the bench on RTL, with mutants; the rest of the sign-off runs under make signoff
+FUNCTION_CHECKS = lock,design,bench
+
+function:
+	signoff run signoff/$(DESIGN).toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function
+
+CI_STEPS = unit function ci-flow early check-floorplan test-check-floorplan
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "FAILED step $$step"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf $(BUILD)/orfs $(OUT) $(STAMPS)
