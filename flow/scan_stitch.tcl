@@ -129,7 +129,8 @@ proc tcf_serpentine { units start } {
   if { [llength $units] < 2 } {
     return $units
   }
-  set bin 20000
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  set bin [expr { 20 * $micron }]
   set occupied [dict create]
   foreach unit $units {
     lassign [dict get $unit xy] x y
@@ -140,7 +141,7 @@ proc tcf_serpentine { units start } {
   set best_length 0
   foreach axis {rows columns} {
     foreach scale {0.5 0.7 1.0 1.4 2.0 3.0} {
-      set ordered [tcf_strips $units $start $axis [expr { max(2000.0, $pitch * $scale) }]]
+      set ordered [tcf_strips $units $start $axis [expr { max(2.0 * $micron, $pitch * $scale) }]]
       set length [tcf_path_length $ordered $start]
       if { $best == {} || $length < $best_length } {
         set best $ordered

@@ -19,7 +19,9 @@ module tcf_reset_sync (
   end
 
   // during scan shift these two flops carry chain data, so the domain reset
-  // follows the pad instead
-  assign rst_n_out = scan_en ? rst_n_in : sync_q;
+  // follows the pad instead. scan_en enters once and uninverted: a mux here
+  // can pulse the reset low when scan_en rises after a capture. A low pad
+  // clears sync_q at once, so this equals the mux wherever it matters.
+  assign rst_n_out = sync_q | (scan_en & rst_n_in);
 
 endmodule
