@@ -1,4 +1,6 @@
--- record buffer pipeline, one rule firing per core cycle
+-- record buffer pipeline, one rule firing per core cycle; the read data is registered
+-- after the bank mux and the drain credit is a register, so a read reaches the record
+-- fifo four cycles after it issues
 -- record n goes to bank n mod BANKS at address (n div BANKS) mod WORDS; up to two
 -- records a cycle, overwrite of the oldest when full, one drain read a cycle that
 -- issues only when the oldest record's bank is not written in that cycle
@@ -30,6 +32,8 @@ var
   bank_reg: array [bank_t] of bank_reg_t;
   read_reg: array [bank_t] of stage_t;
   out_stage: stage_t;
+  data_stage: stage_t;
+  ready: boolean;
   fifo: array [0..FIFO_DEPTH-1] of idx_t;
   fifo_count: 0..FIFO_DEPTH;
 
@@ -43,8 +47,8 @@ begin
   return (n / BANKS) % WORDS;
 end;
 
-function reads_in_flight(): 0..4;
-var c: 0..4;
+function reads_in_flight(): 0..5;
+var c: 0..5;
 begin
   c := 0;
   for b: bank_t do
@@ -52,6 +56,7 @@ begin
     if read_reg[b].valid then c := c + 1; endif;
   endfor;
   if out_stage.valid then c := c + 1; endif;
+  if data_stage.valid then c := c + 1; endif;
   return c;
 end;
 
@@ -74,6 +79,10 @@ begin
   out_stage.valid := false;
   out_stage.value := NONE;
   out_stage.expected := NONE;
+  data_stage.valid := false;
+  data_stage.value := NONE;
+  data_stage.expected := NONE;
+  ready := false;
   for i: 0..FIFO_DEPTH-1 do fifo[i] := NONE; endfor;
   fifo_count := 0;
 end;
@@ -92,6 +101,7 @@ var
   next_read_reg: array [bank_t] of stage_t;
   next_out: stage_t;
   credit_ok: boolean;
+  held_next: 0..FIFO_DEPTH;
 begin
   -- this cycle's decisions, from the registers as they stand
   fill := wp - rp;
@@ -112,8 +122,7 @@ begin
       next_bank_reg[bank_of(wp + i)].data := wp + i;
     endif;
   endfor;
-  credit_ok := FIFO_DEPTH - fifo_count > reads_in_flight();
-  issue := first < wp & !written[bank_of(first)] & credit_ok;
+  issue := first < wp & !written[bank_of(first)] & ready;
   if issue then
     next_bank_reg[bank_of(first)].op := READ;
     next_bank_reg[bank_of(first)].addr := addr_of(first);
@@ -142,6 +151,9 @@ begin
     endif;
   endfor;
 
+  held_next := fifo_count;
+  if data_stage.valid & fifo_count < FIFO_DEPTH then held_next := fifo_count + 1; endif;
+
   if pop & fifo_count > 0 then
     assert last_drained = NONE | fifo[0] > last_drained "a record is drained twice or out of order";
     last_drained := fifo[0];
@@ -151,14 +163,15 @@ begin
     fifo_count := fifo_count - 1;
   endif;
 
-  if out_stage.valid then
-    assert out_stage.value = out_stage.expected "a read returns another record than the one it was issued for";
+  if data_stage.valid then
+    assert data_stage.value = data_stage.expected "a read returns another record than the one it was issued for";
     assert fifo_count < FIFO_DEPTH "the record fifo overflows";
-    fifo[fifo_count] := out_stage.value;
+    fifo[fifo_count] := data_stage.value;
     fifo_count := fifo_count + 1;
   endif;
 
   -- registers
+  data_stage := out_stage;
   out_stage := next_out;
   for b: bank_t do
     bank_reg[b] := next_bank_reg[b];
@@ -168,6 +181,8 @@ begin
   wp := wp + new;
   rp := first;
   if issue then rp := first + 1; endif;
+  credit_ok := held_next + reads_in_flight() < FIFO_DEPTH;
+  ready := credit_ok;
 end;
 endruleset;
 

@@ -49,27 +49,28 @@ module tcf_async_fifo #(
   wire read_pend_sync;
   wire read_ack_sync;
 
-  // pointers
+  // pointers, each kept in binary beside the Gray code that crosses, so
+  // that neither the full nor the empty compare decodes Gray
+  reg  [ADDR_BITS:0] write_pointer;
+  reg  [ADDR_BITS:0] read_pointer;
   reg  [ADDR_BITS:0] write_pointer_gray;
   reg  [ADDR_BITS:0] read_pointer_gray;
   wire [ADDR_BITS:0] write_pointer_gray_sync;
   wire [ADDR_BITS:0] read_pointer_gray_sync;
   reg  [ADDR_BITS:0] write_pointer_copy;
   reg  [ADDR_BITS:0] read_pointer_copy;
-  wire [ADDR_BITS:0] write_pointer;
-  wire [ADDR_BITS:0] read_pointer;
   wire [ADDR_BITS:0] write_pointer_step;
   wire [ADDR_BITS:0] read_pointer_step;
   wire [ADDR_BITS:0] write_pointer_seen;
   wire [ADDR_BITS:0] read_pointer_seen;
   wire [ADDR_BITS:0] write_level;
+  wire               write_full;
   wire               write_accept;
   wire               read_accept;
 
-  assign write_pointer = gray_to_binary(write_pointer_gray);
-  assign read_pointer = gray_to_binary(read_pointer_gray);
-  assign write_pointer_step = binary_to_gray(write_pointer + 1'b1);
-  assign read_pointer_step = binary_to_gray(read_pointer + 1'b1);
+  assign write_pointer_step = write_pointer + 1'b1;
+  assign read_pointer_step = read_pointer + 1'b1;
+
   assign write_pointer_seen = gray_to_binary(write_pointer_gray_sync);
   assign read_pointer_seen = gray_to_binary(read_pointer_gray_sync);
 
@@ -125,8 +126,10 @@ module tcf_async_fifo #(
     end
   end
 
+  // full when the pointers differ in the wrap bit only
   assign write_level = write_pointer - read_pointer_copy;
-  assign w_ready = w_open & ~write_level[ADDR_BITS];
+  assign write_full = (write_pointer ^ read_pointer_copy) == {1'b1, {ADDR_BITS{1'b0}}};
+  assign w_ready = w_open & ~write_full;
   assign write_accept = w_push & w_ready;
 
   // the level is only meaningful while open, because a reset of this half
@@ -135,11 +138,14 @@ module tcf_async_fifo #(
 
   always @(posedge wclk or negedge wrst_n) begin
     if (!wrst_n) begin
+      write_pointer <= {(ADDR_BITS + 1){1'b0}};
       write_pointer_gray <= {(ADDR_BITS + 1){1'b0}};
     end else if (w_flush) begin
+      write_pointer <= {(ADDR_BITS + 1){1'b0}};
       write_pointer_gray <= {(ADDR_BITS + 1){1'b0}};
     end else if (write_accept) begin
-      write_pointer_gray <= write_pointer_step;
+      write_pointer <= write_pointer_step;
+      write_pointer_gray <= binary_to_gray(write_pointer_step);
     end
   end
 
@@ -230,11 +236,14 @@ module tcf_async_fifo #(
 
   always @(posedge rclk or negedge rrst_n) begin
     if (!rrst_n) begin
+      read_pointer <= {(ADDR_BITS + 1){1'b0}};
       read_pointer_gray <= {(ADDR_BITS + 1){1'b0}};
     end else if (r_flush) begin
+      read_pointer <= {(ADDR_BITS + 1){1'b0}};
       read_pointer_gray <= {(ADDR_BITS + 1){1'b0}};
     end else if (read_accept) begin
-      read_pointer_gray <= read_pointer_step;
+      read_pointer <= read_pointer_step;
+      read_pointer_gray <= binary_to_gray(read_pointer_step);
     end
   end
 

@@ -62,7 +62,6 @@ module tcf_core #(
     .scan_en(scan_en),
     .word_valid(word_valid),
     .word_data(word_data),
-    .word_pop(word_valid),
     .sample_link_up(sample_link_up),
     .sample_partner_reset(sample_partner_reset)
   );

@@ -46,32 +46,46 @@ module tcf_drain (
     .scan_en(scan_en)
   );
 
-  // read credits, with at most three reads in flight because read_valid
-  // follows read_issue by exactly three core_clk cycles
-  reg  [1:0] in_flight;
-  wire [2:0] free_slots;
+  // read credits, for up to four reads in flight between read_issue and
+  // read_valid. drain_ready is a register because the record buffer decides
+  // its bank accesses from it, so it is set from this cycle's count and push,
+  // which bound the next count, and from the reads in flight after this
+  // cycle. it follows a close of the fifo one cycle late, and a read issued
+  // in that cycle is counted as dropped when it arrives.
+  reg  [2:0] in_flight;
+  reg        ready;
+  wire       record_push;
+  wire [2:0] in_flight_kept;
+  wire [3:0] held_next;
+  wire [3:0] claimed;
+
+  assign record_push = read_valid & write_ready;
+  assign in_flight_kept = in_flight - read_valid;
+  assign held_next = write_count + record_push;
+  assign claimed = held_next + in_flight_kept;
 
   always @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      in_flight <= 2'd0;
+      in_flight <= 3'd0;
+      ready <= 1'b0;
     end else begin
-      in_flight <= in_flight + read_issue - read_valid;
+      in_flight <= in_flight_kept + read_issue;
+      ready <= record_link_up & (read_issue ? (claimed < 4'd3) : (claimed < 4'd4));
     end
   end
 
-  assign free_slots = 3'd4 - write_count;
-  assign drain_ready = record_link_up & (free_slots > {1'b0, in_flight});
+  assign drain_ready = ready;
 
-  // dropped records
+  // dropped records are added one cycle after they are seen, so that the
+  // saturating sum does not start at the fifo flags
   reg  [2:0]  held;
   reg         flush_seen;
-  wire        record_push;
+  reg  [2:0]  drop_pending;
   wire        record_lost;
   wire        flush_start;
   wire [2:0]  drop_new;
   wire [16:0] drop_sum;
 
-  assign record_push = read_valid & write_ready;
   assign record_lost = read_valid & ~write_ready;
   assign flush_start = write_flush & ~flush_seen;
 
@@ -83,13 +97,23 @@ module tcf_drain (
       held <= 3'd0;
       flush_seen <= 1'b0;
     end else begin
-      held <= write_count + record_push;
+      held <= held_next[2:0];
       flush_seen <= write_flush;
     end
   end
 
   assign drop_new = (flush_start ? held : 3'd0) + record_lost;
-  assign drop_sum = {1'b0, dropped_count} + {14'd0, drop_new};
+  assign drop_sum = {1'b0, dropped_count} + {14'd0, drop_pending};
+
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      drop_pending <= 3'd0;
+    end else if (clear) begin
+      drop_pending <= 3'd0;
+    end else begin
+      drop_pending <= drop_new;
+    end
+  end
 
   always @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin

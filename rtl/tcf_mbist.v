@@ -42,12 +42,15 @@ module tcf_mbist (
   reg       port_ren;
   reg [1:0] compare_stage;
   reg [1:0] expect_stage;
+  reg       busy_flag;
+  reg       clear_flag;
+  reg       pattern;
 
   // every register holds while the test is idle
   wire active;
   wire bist_clk;
 
-  assign active = (state != IDLE) | start;
+  assign active = busy_flag | start;
 
   tcf_clock_gate u_gate (
     .clk(clk),
@@ -57,17 +60,26 @@ module tcf_mbist (
   );
 
   // march sequencing
-  wire descending;
-  wire paired;
-  wire last_address;
-  wire step_done;
-  wire next_descending;
+  wire       descending;
+  wire       paired;
+  wire       last_address;
+  wire       step_done;
+  wire       next_descending;
+  wire [7:0] address_up;
+  wire [7:0] address_down;
+  wire [7:0] address_step;
 
   assign descending = (element == 3'd3) | (element == 3'd4);
   assign paired = (element != 3'd0) & (element != LAST_ELEMENT);
   assign last_address = descending ? (address == 8'd0) : (address == 8'd255);
   assign step_done = ~paired | phase;
   assign next_descending = (element == 3'd2) | (element == 3'd3);
+
+  // both steps are taken from the register and chosen after, so that
+  // synthesis does not make one adder with the direction at its carry input
+  assign address_up = address + 8'd1;
+  assign address_down = address - 8'd1;
+  assign address_step = ({8{~descending}} & address_up) | ({8{descending}} & address_down);
 
   reg [2:0] state_next;
   reg [2:0] element_next;
@@ -103,7 +115,7 @@ module tcf_mbist (
         end else begin
           phase_next = 1'b0;
           if (!last_address) begin
-            address_next = descending ? address - 8'd1 : address + 8'd1;
+            address_next = address_step;
           end else if (element == LAST_ELEMENT) begin
             state_next = DISARM;
           end else begin
@@ -124,7 +136,11 @@ module tcf_mbist (
     endcase
   end
 
-  // port controls come straight from registers
+  // port controls, busy and clear come straight from registers, because
+  // the record buffer decides its bank accesses from them across the band.
+  // pattern gives the 512 data pins of the banks their own register, which
+  // keeps their buffer tree off the sequencing. it is low outside the march,
+  // so synthesis does not merge it with element[0].
   wire march_next;
   wire read_next;
 
@@ -137,6 +153,9 @@ module tcf_mbist (
       element <= 3'd0;
       phase <= 1'b0;
       address <= 8'd0;
+      busy_flag <= 1'b0;
+      clear_flag <= 1'b0;
+      pattern <= 1'b0;
       port_en <= 1'b0;
       port_men <= 1'b0;
       port_wen <= 1'b0;
@@ -146,6 +165,9 @@ module tcf_mbist (
       element <= element_next;
       phase <= phase_next;
       address <= address_next;
+      busy_flag <= state_next != IDLE;
+      clear_flag <= state_next == FLUSH;
+      pattern <= march_next & element_next[0];
       port_en <= (state_next == ARM) | march_next | (state_next == DISARM);
       port_men <= march_next;
       port_wen <= march_next & ~read_next;
@@ -177,7 +199,7 @@ module tcf_mbist (
     end else begin
       compare_stage <= {compare_stage[0], port_ren};
       expect_stage <= {expect_stage[0], ~element[0]};
-      if (state == IDLE) begin
+      if (!busy_flag) begin
         fail_flag <= 8'd0;
         done_flag <= 1'b0;
       end else begin
@@ -187,8 +209,8 @@ module tcf_mbist (
     end
   end
 
-  assign busy = state != IDLE;
-  assign bist_busy_req = busy;
+  assign busy = busy_flag;
+  assign bist_busy_req = busy_flag;
   assign done = done_flag;
   assign fail = fail_flag;
   assign bist_en = port_en;
@@ -196,7 +218,7 @@ module tcf_mbist (
   assign bist_wen = port_wen;
   assign bist_ren = port_ren;
   assign bist_addr = address;
-  assign bist_din = {64{element[0]}};
-  assign clear = state == FLUSH;
+  assign bist_din = {64{pattern}};
+  assign clear = clear_flag;
 
 endmodule

@@ -4,7 +4,7 @@ module tb_tcf_drain;
 
   localparam real CORE_PERIOD = 7.5;
   localparam real SAMP_PERIOD = 10.0;
-  localparam READ_LATENCY = 3;
+  localparam READ_LATENCY = 4;
 
   // clocks, stopped low when their run flag drops
   reg core_run = 1'b1;
@@ -126,6 +126,7 @@ module tb_tcf_drain;
   int unsigned source_left = 0;
   int unsigned last_delivered = 0;
   bit          link_last = 1'b0;
+  bit          link_before = 1'b0;
   bit          io_reset_seen = 1'b0;
   bit          stream_check = 1'b0;
   bit          stream_started = 1'b0;
@@ -180,8 +181,10 @@ module tb_tcf_drain;
 
       if (read_valid && dut.u_record_fifo.w_open && !dut.u_record_fifo.w_ready)
         error("record arrived at a full fifo");
-      if (drain_ready && !record_link_up)
+      // drain_ready is a register and follows a close one cycle late
+      if (drain_ready && !record_link_up && !link_before)
         error("drain_ready while the record fifo is closed");
+      link_before = record_link_up;
     end
   end
 

@@ -3,7 +3,7 @@
 module tb_tcf_record_buffer;
 
   localparam DEPTH = 2048;
-  localparam LATENCY = 3;
+  localparam LATENCY = 4;
 
   // source modes
   localparam SOURCE_OFF = 0;
@@ -260,7 +260,7 @@ module tb_tcf_record_buffer;
       // delivery exactly LATENCY cycles after the issue
       if (pending_head != pending_tail && pending_due[pending_head % 16] == cycle) begin
         if (read_valid !== 1'b1) begin
-          report("read_valid missing three cycles after read_issue");
+          report("read_valid missing four cycles after read_issue");
         end else begin
           seq = pending_seq[pending_head % 16];
           if (read_data !== stored[seq % 65536]) begin
@@ -498,7 +498,7 @@ module tb_tcf_record_buffer;
     settle();
     $display("  single records: written %0d delivered %0d", record_count, delivered);
     check(errors == errors_before && delivered + fill == 40 && fill <= 1,
-          "single records drain in order, three cycles after issue");
+          "single records drain in order, four cycles after issue");
 
     // two records per cycle
     errors_before = errors;
@@ -598,6 +598,7 @@ module tb_tcf_record_buffer;
     done_cycle = -1;
     start_bist();
     wait (bist_done === 1'b1);
+    #1;
     check(empty === 1'b1 && fill === 12'd0 && record_count === 32'd0 && overrun_count === 32'd0,
           "bist ends with the buffer empty");
     run(2);
