@@ -93,8 +93,8 @@ Clocks
      - Requirement
    * - ``core_clk``
      - 133 MHz from the board, into the north centre pad. It must stay
-       faster than ``samp_clk``, because the sample FIFO and the drain read
-       in a full buffer both rely on core cycles without a sample word.
+       faster than ``samp_clk``, because the sample FIFO relies on core
+       cycles without a sample word to stay below full.
    * - ``samp_clk``
      - 100 MHz, forwarded by the front end with ``samp_d``. It also clocks
        the record bus.

@@ -131,12 +131,12 @@ and it has timestamp 0. Which sample word that is depends on the phase
 between the asynchronous clocks. The path from the pads to the pop is one
 ``samp_clk`` cycle from the input register to the FIFO write, then two or
 three ``core_clk`` edges (15 to 22.5 ns) in the two-flop write pointer
-synchronizer and the pointer copy register, and the word is popped in the
-cycle that starts then. Words are 10 ns apart, so the first counted word was
-registered at the pads 15 to 32.5 ns before the start of the core cycle in
-which the enable takes effect. It is one of the words registered by the
-second to fourth ``samp_clk`` edge before that cycle, and the host cannot
-choose which.
+synchronizer and the pointer copy register. The word is popped in the cycle
+that starts then and registered once more before the deskew stage. Words are
+10 ns apart, so the first counted word was registered at the pads 22.5 to
+40 ns before the start of the core cycle in which the enable takes effect.
+It is one of the words registered by the third or fourth ``samp_clk`` edge
+before that cycle, and the host cannot choose which.
 
 Instant 0 is the reference for every channel. No record is written for it,
 and its states are the previous states against which instant 1 is compared.
@@ -236,16 +236,21 @@ cycle only if all of these hold:
 
 - ``FILL`` is above 0 after the cycle's writes and overwrites,
 - the record's bank is not written in the cycle,
-- the record FIFO is open and has room for it, counting the reads already
-  in flight,
+- the record FIFO was open in the cycle before and has room for the record,
+  counting the reads already in flight (the drain's credit is a register),
 - BIST is not busy,
 - no buffer clear is served in the cycle.
 
-A read never holds an address across cycles. In a full buffer the oldest
-record shares its bank with the next write, so a read goes only in a cycle
-without a record write. Records therefore leave in the order written, none
-is sent twice, and none is dropped from the buffer without being counted in
-``OVERRUN``.
+A read never holds an address across cycles. The oldest record is chosen
+after the cycle's overwrites. In a full buffer a write lands on the oldest
+record's slot, so the overwrite first moves the oldest record on by one or
+two, and the new oldest record lies in a bank that the cycle does not write.
+A read can then go in the same cycle. A read is held back only when the
+oldest record's bank is written by that cycle's records, which happens when
+``FILL`` is 0 or 7 modulo 8 below full. Records therefore leave in the order
+written, none is sent twice, and none is dropped from the buffer without
+being counted in ``OVERRUN``. A read reaches the record FIFO four core
+cycles after it issues.
 
 Record bus
 ----------
@@ -470,6 +475,13 @@ their own domain's reset. A half that sees its partner's reset through a
 synchronizer flushes itself, and both halves reopen after a two-way
 acknowledge, which needs both clocks running. ``STATUS.sample_link_up`` and
 ``STATUS.record_link_up`` show the two FIFOs open.
+
+Once released, ``rst_n`` or ``io_rst_n`` must not be asserted again until both
+FIFOs are open, which takes at most 32 cycles of the slower running clock
+after the release, unless the other reset is low at that time. A reset that
+falls and rises again before the partner half has seen the previous release
+can make the partner reopen on a stale acknowledge, and the FIFO can then
+count words that were never written.
 
 .. list-table::
    :header-rows: 1

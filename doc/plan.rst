@@ -467,31 +467,33 @@ is refilled through this loop:
      - 22.5 ns
    * - wait for a drain read opportunity (see below)
      - 30 ns
-   * - bank input register, macro access, read register, FIFO write
-     - 30 ns
+   * - registered credit
+     - 7.5 ns
+   * - bank input register, macro access, read register, read data register, FIFO write
+     - 37.5 ns
    * - write pointer synchronizer and copy register into samp_clk
      - 30 ns
    * - total
-     - 112.5 ns
+     - 127.5 ns
 
 Four words keep three records ready behind the serializer, which covers
-240 ns, more than twice the loop. A credit count of free slots against reads
+240 ns, nearly twice the loop. A credit count of free slots against reads
 in flight keeps the FIFO from overflowing.
 
 Drain read opportunity in a full buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In a full buffer record r and record r + 2048 share bank and address, so the
-oldest record's bank is the one that the next write uses. The drain read
-therefore goes only in a cycle without a record write. Records are written a
-fixed number of cycles after their word's pop, so every core cycle without a
-pop gives one such cycle. A word written at time t becomes visible to the
-core 15 to 22.5 ns later, at the second or third core edge after it, and is
-popped in the cycle that starts there. The pops in any
-N consecutive core cycles therefore come from words written within a span of
-7.5 N ns. Four cycles span 30 ns, in which at most three words are written
-10 ns apart, so at least one cycle in every four carries no record write.
-The drain needs a read once per 10.7 cycles.
+In a full buffer record r and record r + 2048 share bank and address, so a
+write into a full buffer lands on the oldest record's slot. The overwrite
+moves the oldest record on past the records written in that cycle, so the
+new oldest record lies in a bank that the cycle does not write, and the read
+can go in the same cycle as the writes. A read is held back only when the
+oldest record's bank is written in the cycle, which happens when the fill is
+0 or 7 modulo 8, and then for one cycle. Cycles without a pop add further
+opportunities: a word written at time t becomes visible to the core 15 to
+22.5 ns later, so the pops in any N consecutive core cycles come from words
+written within a span of 7.5 N ns, and in four cycles (30 ns) at most three
+words are written 10 ns apart. The drain needs a read once per 10.7 cycles.
 
 Record output delay
 ~~~~~~~~~~~~~~~~~~~
