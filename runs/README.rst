@@ -1,0 +1,42 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is at the slow corner
+(1.08 V, 125 C) in ``func``; hold at the fast corner. A dash is a figure that
+the run did not produce.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - r01_first_synthesis
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 274,444 at depth 48
+   * - r02_trial_placement
+     - global placement, depth 32
+     - -9.09
+     - -1,811.85
+     - -
+     - 0 (trial route)
+     - -
+     - 338,346 placed
+   * - r03_fixed_placement
+     - placement after the RTL fixes
+     - -7.80
+     - -559.02
+     - -
+     - -
+     - -
+     - 374,877 placed
