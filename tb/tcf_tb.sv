@@ -233,9 +233,9 @@ module tcf_tb;
     end
   endtask
 
-  // a pulse of length instants on one channel, starting at the early or late
-  // instant of its first word, then gap instants of hold
-  task automatic push_pulse(int channel, int length, bit late_start, int gap);
+  // a pulse of length instants on the channels of mask, starting at the
+  // early or late instant of its first word, then gap instants of hold
+  task automatic push_pulses(logic [15:0] mask, int length, bit late_start, int gap);
     logic [15:0] level;
     logic [15:0] early;
     int start;
@@ -246,12 +246,16 @@ module tcf_tb;
     instants = instants + (instants & 1);
     for (int i = 0; i < instants; i += 2) begin
       if (i == start || i == start + length)
-        level[channel] = ~level[channel];
+        level = level ^ mask;
       early = level;
       if (i + 1 == start || i + 1 == start + length)
-        level[channel] = ~level[channel];
+        level = level ^ mask;
       push_instants(early, level);
     end
+  endtask
+
+  task automatic push_pulse(int channel, int length, bit late_start, int gap);
+    push_pulses(16'h0001 << channel, length, late_start, gap);
   endtask
 
   // every channel c changes at instant skew[c] + shift of a window that
@@ -370,6 +374,8 @@ module tcf_tb;
   int spi_rx8 = 0;
   int spi_rx10 = 0;
   realtime spi_gap_ns = 100.0;
+  // spi_mosi on the rising edges after the 32nd of a longer frame
+  logic [63:0] spi_extra_bits = '0;
 
   task automatic check_miso_released(string when);
     miso_pull = 0;
@@ -465,7 +471,8 @@ module tcf_tb;
       fail("spi_miso is not driven low at the start of a frame");
     #(SPI_HALF_NS - 0.5);
     for (int k = 1; k <= edges; k++) begin
-      seen[32 - k] = spi_miso;
+      if (k <= 32)
+        seen[32 - k] = spi_miso;
       spi_sclk = 1;
       spi_edge = k;
       if (k == 8) begin
@@ -483,6 +490,8 @@ module tcf_tb;
       spi_sclk = 0;
       if (k < 32)
         spi_mosi = frame[31 - k];
+      else if (k < 96)
+        spi_mosi = spi_extra_bits[95 - k];
       if (k < edges)
         #(SPI_HALF_NS);
     end
@@ -611,6 +620,19 @@ module tcf_tb;
     end
   endtask
 
+  // every record of the capture formed so far has been received
+  task automatic wait_slot_drained(int slot, realtime timeout, string what);
+    realtime deadline;
+    deadline = $realtime + timeout;
+    while (!model.slot_seen(slot) || model.slot_drained[slot] + model.slot_skipped[slot] < model.slot_record_count[slot]) begin
+      if ($realtime > deadline) begin
+        fail($sformatf("%s: the capture's records did not all arrive", what));
+        return;
+      end
+      #200;
+    end
+  endtask
+
   task automatic start_capture(bit bound);
     capture_bound = bound;
     reg_write(REG_CTRL, 16'h0001);
@@ -713,7 +735,8 @@ module tcf_tb;
       test_name = "smoke";
     if ($value$plusargs("seed=%d", seed))
       rng_state = seed * 32'h9E37_79B9 + 32'h1;
-    watchdog_us = 1000;
+    // the deskew run steps every channel through every delay tap
+    watchdog_us = test_name == "deskew" ? 3000 : 1000;
     fork
       begin
         #(watchdog_us * 1000.0);
@@ -825,6 +848,8 @@ module tcf_tb;
   task automatic run_deskew();
     int slot;
     int first;
+    int step;
+    int swept;
     logic [63:0] record;
     rng_state = rng_state ^ 32'h5EED_0002;
     power_up(1);
@@ -940,6 +965,33 @@ module tcf_tb;
     else if (record_glitch(model.slot_record[slot][4]) != 16'h0010)
       fail("new delays: a pulse of 3 instants under period 7 was not flagged");
     reg_check(REG_GLITCH_PERIOD);
+    model.retire_all();
+
+    // Every channel at every delay: capture k runs channel c at delay
+    // (k + c * step) mod DESKEW_DEPTH, so the 16 delays of a capture differ.
+    // The next capture's delays are written while a capture runs, after a
+    // burst of random edges.
+    step = model.depth / CHANNELS;
+    swept = 0;
+    for (int c = 0; c < CHANNELS; c++)
+      reg_write(REG_DESKEW + 7'(c), 16'((c * step) % model.depth));
+    for (int k = 0; k < model.depth; k++) begin
+      start_capture(0);
+      slot = capture_slot;
+      stimulus_random = 16'hFFFF;
+      stimulus_permille = 60;
+      wait_words(60);
+      stimulus_quiet();
+      if (k + 1 < model.depth)
+        for (int c = 0; c < CHANNELS; c++)
+          reg_write(REG_DESKEW + 7'(c), 16'((k + 1 + c * step) % model.depth));
+      stop_capture();
+      wait_slot_drained(slot, 20000.0, $sformatf("delay sweep %0d", k));
+      slot_expect_complete(slot, $sformatf("delay sweep %0d", k));
+      swept += model.slot_record_count[slot];
+      model.retire_all();
+    end
+    info($sformatf("delay sweep: %0d captures, %0d records", model.depth, swept));
   endtask
 
   // glitch
@@ -947,6 +999,7 @@ module tcf_tb;
   task automatic run_glitch();
     int slot;
     int expected;
+    logic [15:0] level;
     rng_state = rng_state ^ 32'h5EED_0003;
     power_up(0);
 
@@ -1039,6 +1092,74 @@ module tcf_tb;
     info($sformatf("random under period 3: %0d records, %0d flagged", model.slot_record_count[slot], flagged_records(slot)));
     if (flagged_records(slot) == 0)
       fail("random under period 3: no record flagged");
+    model.retire_all();
+
+    // every channel at once, high pulses on the even channels and low ones
+    // on the odd
+    reg_write(REG_DESKEW + 7'd2, 16'd0);
+    reg_write(REG_DESKEW + 7'd11, 16'd0);
+    push_instants(16'hAAAA, 16'hAAAA);
+    push_hold(20);
+    wait_script();
+    common_pulses(7, 1, 9, 12, "pulses under period 7");
+    common_pulses(258, 256, 259, 262, "pulses under period 258");
+
+    // Runs held past 65,535 instants saturate and are never flagged. Under
+    // period 65,535 a run of 65,534 instants is flagged and one of 65,535 is
+    // not. Every channel changes at one instant, and channel c ends its run
+    // 65,537 + 5c instants later, channel 14 after 65,534 and 15 after 65,535.
+    reg_write(REG_GLITCH_PERIOD, 16'hFFFF);
+    start_capture(0);
+    slot = capture_slot;
+    wait_words(30);
+    level = ~script_level();
+    push_instants(level, level);
+    for (int c = 0; c < CHANNELS; c++)
+      edge_offset[c] = (c < 14 ? 65537 + 5 * c : 65520 + c) - 2;
+    push_edges(65612);
+    push_hold(10);
+    wait_script();
+    wait_words(10);
+    stop_capture();
+    wait_drain_idle(20000.0, "saturated runs");
+    slot_expect_complete(slot, "saturated runs");
+    if (model.slot_record_count[slot] != 17)
+      fail($sformatf("saturated runs: %0d records, expected 17", model.slot_record_count[slot]));
+    else if (flagged_records(slot) != 1 || record_glitch(model.slot_record[slot][1]) != 16'h4000)
+      fail("saturated runs: only the run of 65,534 instants on channel 14 must be flagged");
+  endtask
+
+  // pulses of shortest to longest instants on all channels at once, starting
+  // at both instants of a word, with gap instants after each
+  task automatic common_pulses(int period, int shortest, int longest, int gap, string what);
+    int slot;
+    int expected;
+    reg_write(REG_GLITCH_PERIOD, 16'(period));
+    start_capture(0);
+    slot = capture_slot;
+    wait_words(30);
+    expected = 0;
+    for (int length = shortest; length <= longest; length++)
+      for (int late = 0; late < 2; late++) begin
+        push_pulses(16'hFFFF, length, late[0], gap);
+        if (length < period)
+          expected++;
+      end
+    push_hold(10);
+    wait_script();
+    wait_words(10);
+    stop_capture();
+    wait_drain_idle(60000.0, what);
+    slot_expect_complete(slot, what);
+    if (model.slot_record_count[slot] != 4 * (longest - shortest + 1))
+      fail($sformatf("%s: %0d records, expected %0d", what, model.slot_record_count[slot],
+                     4 * (longest - shortest + 1)));
+    if (flagged_records(slot) != expected)
+      fail($sformatf("%s: %0d records flagged, expected %0d", what, flagged_records(slot), expected));
+    for (int i = 0; i < model.slot_record_count[slot]; i++)
+      if (record_glitch(model.slot_record[slot][i]) != 16'h0000 && record_glitch(model.slot_record[slot][i]) != 16'hFFFF)
+        fail($sformatf("%s: a common pulse flagged on some channels only: %016h", what, model.slot_record[slot][i]));
+    model.retire_all();
   endtask
 
   // full buffer at two records per word, counter reads across a carry,
@@ -1403,14 +1524,41 @@ module tcf_tb;
     end
     spi_gap_ns = 100.0;
     reg_check(REG_DESKEW + 7'd15);
+
+    // rising edges after the 32nd do nothing, even where spi_mosi carries
+    // two more write frames after them
+    spi_extra_bits = {1'b0, REG_GLITCH_PERIOD, 8'h00, 16'h1234, 1'b0, REG_GLITCH_PERIOD, 8'h00, 16'hBEEF};
+    spi_frame(0, REG_GLITCH_PERIOD, 16'h3C5A, 100, 10.0, data);
+    apply_write(REG_GLITCH_PERIOD, 16'h3C5A);
+    reg_check(REG_GLITCH_PERIOD);
+    spi_frame(1, REG_GLITCH_PERIOD, 16'h0000, 100, 10.0, data);
+    if (data != 16'h3C5A)
+      fail($sformatf("a read of 100 edges returned %04h, expected 3C5A", data));
+    reg_check(REG_GLITCH_PERIOD);
+    spi_extra_bits = '0;
   endtask
 
   // memory BIST
 
-  task automatic wait_bist_done(realtime timeout, string what);
+  // The test takes at least 2,560 core cycles from the cycle that serves the
+  // start, which comes after edge 32 of its frame. A read is served within
+  // 100 ns of its edge 8, so every STATUS read with edge 8 before busy_until
+  // must still see the test busy.
+  localparam int BIST_MIN_CYCLES = 2560;
+
+  task automatic wait_bist_done(realtime started, realtime timeout, string what);
     logic [15:0] data;
     realtime deadline;
+    realtime busy_until;
     deadline = $realtime + timeout;
+    busy_until = started + BIST_MIN_CYCLES * core_period_ns - 100.0;
+    // one read with its edge 8 about 1 us before the shortest test ends
+    if ($realtime < busy_until - 1500.0) begin
+      #(busy_until - 1500.0 - $realtime);
+      reg_read(REG_STATUS, data);
+      if (!data[STATUS_BIST_BUSY])
+        fail($sformatf("%s: BIST not busy %0.0f ns after edge 32 of its start", what, spi_t8 - started));
+    end
     data = 16'h0008;
     while (data[STATUS_BIST_BUSY]) begin
       if ($realtime > deadline) begin
@@ -1419,6 +1567,9 @@ module tcf_tb;
       end
       #2000;
       reg_read(REG_STATUS, data);
+      if (!data[STATUS_BIST_BUSY] && spi_t8 < busy_until)
+        fail($sformatf("%s: BIST done %0.0f ns after edge 32 of its start, under %0d core cycles", what,
+                       spi_t8 - started, BIST_MIN_CYCLES));
     end
     model.note_bist_end(8'h00);
   endtask
@@ -1455,7 +1606,7 @@ module tcf_tb;
     reg_write(REG_CTRL, 16'h0002);
     rx_cut_allowed = 1;
     io_reset_pulse(IO_RESET_NS);
-    wait_bist_done(100000.0, "BIST with records waiting");
+    wait_bist_done(start, 100000.0, "BIST with records waiting");
     rx_cut_allowed = 0;
     info($sformatf("BIST took at most %0.0f ns", $realtime - start));
     status_expect(1, 0, 1, 16'hFFFF, "BIST done");
@@ -1490,7 +1641,8 @@ module tcf_tb;
 
     // a full test after the abort, then capture
     reg_write(REG_BIST_CTRL, 16'h0001);
-    wait_bist_done(100000.0, "BIST after abort");
+    start = spi_t32;
+    wait_bist_done(start, 100000.0, "BIST after abort");
     status_expect(1, 0, 1, 16'hFFFF, "BIST after abort");
     reg_check(REG_BIST_RESULT);
     reg_write(REG_GLITCH_PERIOD, 16'd2);
@@ -1841,6 +1993,24 @@ module tcf_tb;
         model.retire_all();
       end
       info($sformatf("round %0d: reset kind %0d done", round, kind));
+    end
+
+    // io_rst_n at each step of the samp_clk half's answer to a core reset:
+    // rst_n at its minimum length, io_rst_n 0 to 60 ns after it falls
+    for (int gap = 0; gap <= 60; gap += 4) begin
+      fork
+        core_reset_pulse(CORE_RESET_NS);
+        begin
+          #(gap);
+          io_reset_pulse(IO_RESET_NS);
+        end
+      join
+      model.note_io_reset();
+      spi_frame(1, REG_ID, 16'h0000, 32, SPI_HALF_NS, data);
+      if (data != CHIP_ID)
+        fail($sformatf("io_rst_n %0d ns after rst_n: the first frame read ID %04h", gap, data));
+      wait_link_up(5000.0, $sformatf("io_rst_n %0d ns after rst_n", gap));
+      status_expect(1, 0, 1, 16'hFFFF, $sformatf("io_rst_n %0d ns after rst_n", gap));
     end
     rx_cut_allowed = 0;
     reg_write(REG_GLITCH_PERIOD, 16'd3);
