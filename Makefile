@@ -7,11 +7,12 @@ DESIGN = tcf_chip
 OUT = $(BUILD)/$(DESIGN)
 STAMPS = $(BUILD)/stamps
 ORFS_RESULTS = $(BUILD)/orfs/results/ihp-sg13g2/$(DESIGN)/base
-ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS_REPORTS = $(BUILD)/orfs/reports/ihp-sg13g2/$(DESIGN)/base
+ORFS = env TMPDIR=/tmp QT_QPA_PLATFORM=offscreen $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(DESIGN).mk WORK_HOME=$(abspath $(BUILD))/orfs
 OPENROAD = openroad -no_init -exit
 
-.PHONY: all synth floorplan place ci-flow check-floorplan test-check-floorplan early clean FORCE
+.PHONY: all synth floorplan place cts global-route route gds final check-clocks check-tm2 test-check-tm2 ir-map ci-flow check-floorplan test-check-floorplan early clean FORCE
 all: ci-flow
 
 # A stage is redone when the content of its inputs changes, never by file date:
@@ -31,7 +32,12 @@ SYNTH_INPUTS = $(RTL) $(SDC) $(SETUP) flow/synth.mk flow/synth_keep_pads.tcl
 FLOORPLAN_INPUTS = $(SETUP) flow/floorplan.mk flow/place.mk flow/outline.tcl flow/pad_rules.tcl \
   flow/pad_ring.tcl flow/sram_band.tcl flow/sram_keepout.tcl flow/tracks.tcl flow/route_layers.tcl \
   flow/scan.tcl flow/pdn.tcl flow/pdn_pads.tcl
-PLACE_INPUTS = $(SETUP) flow/place.mk flow/pre_detail_place.tcl
+PLACE_INPUTS = $(SETUP) flow/place.mk flow/pre_detail_place.tcl flow/scan_stitch.tcl
+CTS_INPUTS = $(SETUP) $(SDC) flow/cts.mk flow/pre_cts.tcl flow/record_delay.tcl flow/clock_gates.tcl \
+  flow/clock_trunks.tcl flow/post_cts.tcl flow/clock_balance.tcl
+ROUTE_INPUTS = $(SETUP) flow/route.mk flow/route_layers.tcl flow/post_global_route.tcl flow/pre_detail_route.tcl \
+  flow/post_detail_route.tcl
+GDS_INPUTS = $(SETUP) flow/gds.mk flow/fill_front_end.py
 
 # synthesis
 synth: $(OUT)/synth.v
@@ -62,9 +68,108 @@ $(STAMPS)/place.sum: FORCE
 $(OUT)/placed.odb: $(ORFS_RESULTS)/2_floorplan.odb $(STAMPS)/place.sum
 	$(ORFS) do-place
 	cp $(ORFS_RESULTS)/3_place.sdc $(OUT)/placed.sdc
+	cp $(ORFS_RESULTS)/scan_chains.txt $(OUT)/scan_chains.txt
 	cp $(ORFS_RESULTS)/3_place.odb $@
 
-# clock tree, routing and gds
+# clock trees from the pads, leaf trees, then timing repair on the built trees
+cts: $(OUT)/cts.odb
+
+$(STAMPS)/cts.sum: FORCE
+	$(call stamp,$(CTS_INPUTS),openroad -version)
+
+$(OUT)/cts.odb: $(OUT)/placed.odb $(STAMPS)/cts.sum
+	$(ORFS) do-cts
+	cp $(ORFS_RESULTS)/4_cts.odb $@
+
+# global route with repair and antenna diodes; the router stops on overflow,
+# and detailed routing starts only where the slack passed the limits of route.mk
+global-route: $(OUT)/global_routed.odb
+
+$(STAMPS)/route.sum: FORCE
+	$(call stamp,$(ROUTE_INPUTS),openroad -version)
+
+$(OUT)/global_routed.odb: $(OUT)/cts.odb $(STAMPS)/route.sum
+	$(ORFS) do-5_1_grt
+	cat $(ORFS_REPORTS)/5_1_grt_slack.txt
+	grep -qx 'gate pass' $(ORFS_REPORTS)/5_1_grt_slack.txt
+	cp $(ORFS_RESULTS)/5_1_grt.odb $@
+
+# detailed routing, with the fill cells placed ahead of it
+route: $(OUT)/routed.odb
+
+$(OUT)/routed.odb: $(OUT)/global_routed.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(ORFS_RESULTS)/5_route.odb $@
+
+# gds: final database and report, seal ring, stream, then metal and front-end fill
+KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KIT_SCRIPTS = $(KIT_KLAYOUT)/tech/scripts
+KLAYOUT_KIT = env PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
+ORFS_OBJECTS = $(BUILD)/orfs/objects/ihp-sg13g2/$(DESIGN)/base
+GDS_DIR = $(BUILD)/gds
+
+gds: $(GDS_DIR)/$(DESIGN).gds
+
+$(STAMPS)/gds.sum: FORCE
+	$(call stamp,$(GDS_INPUTS),klayout -v)
+
+$(GDS_DIR)/$(DESIGN).gds: $(OUT)/routed.odb $(STAMPS)/gds.sum
+	@mkdir -p $(@D) $(ORFS_OBJECTS)
+	$(ORFS) do-finish
+	@# the seal ring cell takes its width along y and its height along x
+	read width height < <(awk '/^UNITS/ { unit = $$4 } /^DIEAREA/ { print $$7 / unit, $$8 / unit; exit }' \
+	  $(ORFS_RESULTS)/6_final.def) && \
+	  $(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$height -rd height=$$width \
+	  -rd output=$(ORFS_OBJECTS)/sealring.gds > $(GDS_DIR)/sealring.log 2>&1
+	$(ORFS) do-gds
+	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd output_file=$(GDS_DIR)/metal_fill.gds \
+	  $(ORFS_RESULTS)/6_final.gds > $(GDS_DIR)/metal_fill.log 2>&1
+	klayout -b -r flow/fill_front_end.py -rd input_file=$(GDS_DIR)/metal_fill.gds -rd output_file=$@ \
+	  -rd top_cell=$(DESIGN) | tee $(GDS_DIR)/front_end_fill.log
+
+final: $(OUT)/final.odb $(OUT)/final.gds $(OUT)/final.spef
+
+$(OUT)/final.odb: $(GDS_DIR)/$(DESIGN).gds
+	cp $(ORFS_RESULTS)/6_final.odb $@
+
+$(OUT)/final.gds: $(GDS_DIR)/$(DESIGN).gds
+	cp $< $@
+
+$(OUT)/final.spef: $(GDS_DIR)/$(DESIGN).gds
+	cp $(ORFS_RESULTS)/6_final.spef $@
+
+# clock skew and insertion delay from the pad, every domain, mode and corner
+CLOCK_LIMITS = TCF_SKEW_LIMIT=0.6 TCF_INSERTION_LIMIT=3.5
+
+check-clocks: $(OUT)/final.odb $(OUT)/final.spef
+	@status=0; for mode in func shift bist; do for corner in slow fast; do \
+	  log=$(OUT)/check_clocks_$${mode}_$${corner}.log; \
+	  $(CLOCK_LIMITS) TCF_ROOT=$(CURDIR) TCF_DB=$< TCF_SPEF=$(OUT)/final.spef TCF_MODE=$$mode TCF_CORNER=$$corner \
+	    $(OPENROAD) flow/check_clocks.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(core_clk|samp_clk|spi_sclk|record|check-clocks)' $$log || { echo "check-clocks $$mode $$corner did not run"; status=1; }; \
+	done; done; exit $$status
+
+# topmetal2 spacing as the kit's TM2.bR, on the final gds and on a case that must fail
+check-tm2: $(OUT)/final.gds
+	klayout -b -r flow/check_tm2_spacing.py -rd input_file=$< | tee $(OUT)/check_tm2.log
+
+test-check-tm2:
+	@mkdir -p $(OUT)
+	klayout -b -r tests/cases/tm2_ring_strap.py -rd output_file=$(OUT)/tm2_ring_strap.gds
+	@if klayout -b -r flow/check_tm2_spacing.py -rd input_file=$(OUT)/tm2_ring_strap.gds; then \
+	  echo "FAIL tests/cases/tm2_ring_strap.py was accepted"; exit 1; fi
+	@echo "PASS tests/cases/tm2_ring_strap.py was rejected"
+
+# ir map of the grid, fed at the supply pads; the power-virus run's activity
+# is used where VIRUS_ACTIVITY names its dump, else a vectorless estimate
+VIRUS_ACTIVITY ?=
+IR_DIR = $(BUILD)/ir
+
+ir-map: $(OUT)/final.odb $(OUT)/final.spef
+	@mkdir -p $(IR_DIR)
+	TCF_ROOT=$(CURDIR) TCF_DB=$< TCF_SPEF=$(OUT)/final.spef TCF_OUT=$(abspath $(IR_DIR)) \
+	  TCF_ACTIVITY=$(VIRUS_ACTIVITY) TCF_ACTIVITY_SCOPE=tcf_tb/dut TCF_REGISTER_ACTIVITY=0.25 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/ir_map.tcl 2>&1 | tee $(IR_DIR)/ir_map.log
 
 # checks on the placed design
 ci-flow: $(OUT)/placed.odb
@@ -90,6 +195,15 @@ test-check-floorplan: $(OUT)/placed.odb
 early: $(OUT)/placed.odb
 	signoff run signoff/$(DESIGN).toml --early $< --out $(BUILD)/signoff/early
 
+# layout pictures for the run records: cells, macros, pads and top-metal grid
+.PHONY: picture
+PICTURE_ODB ?= $(OUT)/placed.odb
+PICTURE_PNG ?= $(OUT)/placed.png
+
+picture: $(PICTURE_ODB)
+	ODB=$< BOXES=$(OUT)/picture.boxes $(OPENROAD) flow/layout_boxes.tcl
+	BOXES=$(OUT)/picture.boxes PNG=$(PICTURE_PNG) klayout -zz -r flow/layout_picture.py
+
 # verification
 .PHONY: unit model function ci
 
@@ -110,7 +224,7 @@ model:
 	done
 
 # the bench on RTL, with mutants; the rest of the sign-off runs under make signoff
-FUNCTION_CHECKS = lock,design,bench
+FUNCTION_CHECKS = lock,design,bench,mutants,coverage
 
 function:
 	signoff run signoff/$(DESIGN).toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function

@@ -40,3 +40,6 @@ export MAX_ROUTING_LAYER = Metal5
 include $(TCF_FLOW)/synth.mk
 include $(TCF_FLOW)/floorplan.mk
 include $(TCF_FLOW)/place.mk
+include $(TCF_FLOW)/cts.mk
+include $(TCF_FLOW)/route.mk
+include $(TCF_FLOW)/gds.mk

@@ -1,0 +1,97 @@
+set corner $::env(TCF_CORNER)
+set mode $::env(TCF_MODE)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set libraries [dict create \
+  slow [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+          $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+          $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib] \
+  fast [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+          $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+          $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib]]
+
+# one corner a session, so that no clock latency mixes two corners
+foreach library [dict get $libraries $corner] {
+  read_liberty $library
+}
+read_db $::env(TCF_DB)
+read_spef $::env(TCF_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(TCF_ROOT)/constraints/tcf_chip_$mode.sdc
+
+# macro clock pins join the domain whose clock reaches them
+set macro_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend macro_masters [[$inst getMaster] getName]
+  }
+}
+set macro_pins {}
+foreach master [lsort -unique $macro_masters] {
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $master"] -filter "direction == input"] {
+    if { [get_property $pin is_clock] } {
+      lappend macro_pins $pin
+    }
+  }
+}
+
+set failures 0
+puts [format "%-9s %-5s %-6s %6s %8s %8s %8s %8s" clock mode corner sinks early_ns late_ns skew_ns result]
+foreach clock {core_clk samp_clk spi_sclk} {
+  set sinks [all_registers -clock $clock -clock_pins]
+  foreach pin $macro_pins {
+    foreach source [get_property $pin clocks] {
+      if { [get_name $source] == $clock } {
+        lappend sinks $pin
+      }
+    }
+  }
+
+  # the latest arrival of the rising edge at each sink, counted from the clock
+  # port, so that the pad's own delay is part of the insertion delay
+  set earliest 1e9
+  set latest -1e9
+  set earliest_pin ""
+  set latest_pin ""
+  foreach pin $sinks {
+    set arrival [get_property $pin arrival_max_rise]
+    if { $arrival < $earliest } {
+      set earliest $arrival
+      set earliest_pin [get_full_name $pin]
+    }
+    if { $arrival > $latest } {
+      set latest $arrival
+      set latest_pin [get_full_name $pin]
+    }
+  }
+  set skew [expr { $latest - $earliest }]
+  set ok [expr { [llength $sinks] > 0 && $skew <= $::env(TCF_SKEW_LIMIT) && $latest <= $::env(TCF_INSERTION_LIMIT) }]
+  if { !$ok } {
+    incr failures
+  }
+  puts [format "%-9s %-5s %-6s %6d %8.3f %8.3f %8.3f %8s" $clock $mode $corner [llength $sinks] \
+    $earliest $latest $skew [expr { $ok ? "PASS" : "FAIL" }]]
+  puts "  earliest $earliest_pin"
+  puts "  latest $latest_pin"
+}
+
+# the forwarded clock leaves beside the record output registers
+set output_registers {}
+foreach port [get_ports {rec_d[*] rec_valid}] {
+  foreach register [all_fanin -to $port -startpoints_only -only_cells] {
+    foreach clock_pin [get_pins -of_objects $register -filter "is_clock"] {
+      lappend output_registers [get_property $clock_pin arrival_max_rise]
+    }
+  }
+}
+set pad_input [get_pins -of_objects [get_nets -of_objects [get_ports rec_clk]] -filter "direction == input"]
+if { [llength $output_registers] > 0 } {
+  puts [format "record output registers %.3f to %.3f ns, rec_clk pad input %.3f ns" \
+    [tcl::mathfunc::min {*}$output_registers] [tcl::mathfunc::max {*}$output_registers] \
+    [get_property [get_pins [get_full_name [get_cells -of_objects $pad_input]]/c2p] arrival_max_rise]]
+}
+
+if { $failures > 0 } {
+  puts "check-clocks $mode $corner: $failures domains over the limits"
+  exit 1
+}
+puts "check-clocks $mode $corner: all domains within the limits"
