@@ -21,9 +21,12 @@ all: ci-flow
 # on its stamp and on the result of the stage before it.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); $(2); echo '$(MAKEOVERRIDES)'; } > $@.new
+	@{ sha256sum $(1); $(2); echo '$(filter-out $(REPORT_SETTINGS),$(MAKEOVERRIDES))'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
+
+# settings of reports alone, which no stage reads
+REPORT_SETTINGS = PICTURE_% TIMING_% VIRUS_%
 
 RTL = $(or $(VERILOG_FILES),$(sort $(wildcard rtl/*.v)))
 SDC = constraints/$(DESIGN)_flow.sdc constraints/$(DESIGN)_common.sdc
@@ -35,7 +38,7 @@ FLOORPLAN_INPUTS = $(SETUP) flow/floorplan.mk flow/place.mk flow/outline.tcl flo
 PLACE_INPUTS = $(SETUP) flow/place.mk flow/pre_detail_place.tcl flow/scan_stitch.tcl
 CTS_INPUTS = $(SETUP) $(SDC) flow/cts.mk flow/pre_cts.tcl flow/record_delay.tcl flow/clock_gates.tcl \
   flow/clock_trunks.tcl flow/post_cts.tcl flow/clock_balance.tcl
-ROUTE_INPUTS = $(SETUP) flow/route.mk flow/route_layers.tcl flow/post_global_route.tcl flow/pre_detail_route.tcl \
+ROUTE_INPUTS = $(SETUP) flow/route.mk flow/route_layers.tcl flow/sram_antenna.tcl flow/post_global_route.tcl flow/pre_detail_route.tcl \
   flow/post_detail_route.tcl
 GDS_INPUTS = $(SETUP) flow/gds.mk flow/fill_front_end.py
 
@@ -181,6 +184,10 @@ CHECK_FLOORPLAN = $(OPENROAD) flow/check_floorplan.tcl
 check-floorplan: $(OUT)/placed.odb
 	TCF_PLACED=$< TCF_SETTINGS="$(PLAN)" $(CHECK_FLOORPLAN) 2>&1 | tee $(OUT)/check_floorplan.log
 
+# the same targets on the final layout, fill cells left out of the utilization
+check-floorplan-final: $(OUT)/final.odb
+	TCF_PLACED=$< TCF_SETTINGS="$(PLAN)" $(CHECK_FLOORPLAN) 2>&1 | tee $(OUT)/check_floorplan_final.log
+
 # each case holds one wrong setting, which the floorplan check must reject
 test-check-floorplan: $(OUT)/placed.odb
 	@for case in tests/cases/floorplan_*.mk; do \
@@ -194,6 +201,61 @@ test-check-floorplan: $(OUT)/placed.odb
 # sign-off
 early: $(OUT)/placed.odb
 	signoff run signoff/$(DESIGN).toml --early $< --out $(BUILD)/signoff/early
+
+# the whole sign-off on the final layout, then the project's own checks; a
+# miss of either stands in signoff/pending with its figure
+SIGNOFF_OUT = $(BUILD)/signoff/$(DESIGN)
+OWN_CHECKS = scan-final check-clocks check-tm2 test-check-tm2 check-floorplan-final ir-map
+
+.PHONY: signoff signoff-run scan-final handoff check-floorplan-final
+signoff: final
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	passed=0; failed=0; \
+	for step in $(OWN_CHECKS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "FAILED step $$step"; fi; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed"; \
+	tail -1 $(SIGNOFF_OUT)/signoff.log; \
+	test $$status -eq 0 -a $$failed -eq 0
+
+signoff-run: $(OUT)/final.odb $(OUT)/final.gds $(OUT)/synth.v
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff/$(DESIGN).log
+	@cp $(BUILD)/signoff/$(DESIGN).log $(SIGNOFF_OUT)/signoff.log
+
+# scan shift, capture and four-state simulations of the final netlist
+scan-final: $(OUT)/final.odb
+	$(MAKE) --no-print-directory -C tests/scan BUILD=$(abspath $(BUILD)) DB=$(abspath $<) \
+	  OUT=$(abspath $(BUILD))/scan/final all
+
+# hand-off views: gds, abstract lef, liberty per corner, netlist, spef and sdc
+HANDOFF = $(BUILD)/handoff
+
+handoff: $(OUT)/final.odb $(OUT)/final.gds $(OUT)/final.spef
+	@mkdir -p $(HANDOFF)
+	for corner in slow fast; do \
+	  TCF_ROOT=$(CURDIR) TCF_DB=$< TCF_SPEF=$(OUT)/final.spef TCF_CORNER=$$corner TCF_OUT=$(abspath $(HANDOFF)) \
+	    $(OPENROAD) flow/handoff.tcl > $(HANDOFF)/handoff_$$corner.log 2>&1 || exit 1; \
+	done
+	cp $(OUT)/final.gds $(OUT)/final.spef $(HANDOFF)/
+	ls -l $(HANDOFF)
+
+# worst paths per clock of a database in every mode at both corners, one
+# corner loaded at a time; placement parasitics unless a spef is given
+TIMING_ODB ?= $(OUT)/cts.odb
+TIMING_SPEF ?=
+TIMING_NAME ?= $(basename $(notdir $(TIMING_ODB)))
+
+.PHONY: timing
+timing: $(TIMING_ODB)
+	@for mode in func shift bist; do for corner in slow fast; do \
+	  TCF_ROOT=$(CURDIR) TCF_DB=$< TCF_SPEF=$(TIMING_SPEF) TCF_MODE=$$mode TCF_CORNER=$$corner TCF_PATHS=5 \
+	    $(OPENROAD) -threads 2 flow/report_timing.tcl > $(OUT)/timing_$(TIMING_NAME)_$${mode}_$$corner.rpt 2>&1 & \
+	done; done; wait
+	@grep -H '^worst slack' $(OUT)/timing_$(TIMING_NAME)_*.rpt
 
 # layout pictures for the run records: cells, macros, pads and top-metal grid
 .PHONY: picture

@@ -225,7 +225,7 @@ set cell_area 0.0
 set in_halo {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if { ![$master isCore] } {
+  if { ![$master isCore] || [$master getType] == "CORE_SPACER" } {
     continue
   }
   set box [$inst getBBox]

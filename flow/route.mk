@@ -1,3 +1,6 @@
+# diodes beside the banks' pins, which their abstracts leave unprotected
+export PRE_GLOBAL_ROUTE_TCL = $(TCF_FLOW)/sram_antenna.tcl
+
 # antennas are repaired after global routing with a margin on the ratio,
 # in place of the flow's own repair without one
 export SKIP_ANTENNA_REPAIR = 1
