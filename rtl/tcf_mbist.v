@@ -40,6 +40,7 @@ module tcf_mbist (
   reg       port_men;
   reg       port_wen;
   reg       port_ren;
+  reg [7:0] port_address;
   reg [1:0] compare_stage;
   reg [1:0] expect_stage;
   reg       busy_flag;
@@ -160,6 +161,7 @@ module tcf_mbist (
       port_men <= 1'b0;
       port_wen <= 1'b0;
       port_ren <= 1'b0;
+      port_address <= 8'd0;
     end else begin
       state <= state_next;
       element <= element_next;
@@ -172,6 +174,11 @@ module tcf_mbist (
       port_men <= march_next;
       port_wen <= march_next & ~read_next;
       port_ren <= read_next;
+      // the banks take the address from a register of their own, so that
+      // the hold delay at their pins stays out of the march loop
+      if (march_next) begin
+        port_address <= address_next;
+      end
     end
   end
 
@@ -217,7 +224,7 @@ module tcf_mbist (
   assign bist_men = port_men;
   assign bist_wen = port_wen;
   assign bist_ren = port_ren;
-  assign bist_addr = address;
+  assign bist_addr = port_address;
   assign bist_din = {64{pattern}};
   assign clear = clear_flag;
 
