@@ -5,8 +5,7 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan. Each finding is a failing case worked through the
 plan, and each was fixed in the plan. A later reading of the plan gave six
 more cases, S1 to S6. The last column names the bench run (by its plusarg),
-the flow run or the check that covers the case. "Planned" marks a check that
-is not built yet.
+the flow run or the check that covers the case.
 
 First review
 ------------
@@ -99,8 +98,8 @@ First review
      - medium
      - The rule covers every pair in which either shape is wider than 5 um
        over a parallel run of more than 50 um, rings and mixed straps too.
-     - planned: the project's TM2.bR check, shown once to fail on such a
-       pair
+     - ``make check-tm2`` on the final GDS, and ``make test-check-tm2``,
+       which must reject tests/cases/tm2_ring_strap.py
    * - R9
      - At the fast corner the ``rec_clk`` pad rises in 1.92 ns derated and a
        falling data pad takes 1.38 ns, so hold at the receiver has -0.38 ns
@@ -171,8 +170,10 @@ Second review
      - high
      - Every scan load puts 1 in every reset-synchronizer flop, with the
        reset pads high. This is a test rule in :doc:`integration`.
-     - planned: scan capture simulation that loads, lowers ``scan_en``,
-       captures and unloads
+     - tests/scan ``capture`` (loads with every reset-synchronizer flop at
+       1, lowers ``scan_en``, captures in each domain and unloads) and
+       ``capture-reset`` (a 0 in the first or last stage resets the domain,
+       which shows the rule is needed)
    * - S3
      - The glitch period is 10 and a channel high for 1 ms falls at instant
        3 after the enable. A run counter cleared at the enable flags it. If

@@ -29,10 +29,9 @@ export TCF_BALANCE_STAGE = 0.13
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TCF_FLOW)/post_cts.tcl
 
-# nets longer than this get repeaters, and repair keeps a margin below the
-# liberty slew and capacitance limits, so that global routing's longer wires
-# stay inside them
-export TCF_MAX_WIRE_LENGTH = 400
+# repair after the tree keeps a margin below the liberty slew and capacitance
+# limits, so that global routing's longer wires stay inside them
 export TCF_SLEW_MARGIN = 20
 export TCF_CAP_MARGIN = 20
+export TCF_SETUP_MARGIN = 0.4
 export HOLD_SLACK_MARGIN = 0.1

@@ -13,6 +13,7 @@ for { set bit 0 } { $bit < 8 } { incr bit } {
 }
 
 set delay_cells {}
+set register_nets {}
 set chain_ends {}
 foreach port $ports {
   set pad_pin ""
@@ -30,6 +31,7 @@ foreach port $ports {
   set y [expr { [$core yMin] + $row_height }]
 
   set net [$pad_pin getNet]
+  lappend register_nets $net
   set base [string map {[ _ ] {}} $port]
   for { set stage 0 } { $stage < $::env(TCF_RECORD_DELAY_COUNT) } { incr stage } {
     set inst [odb::dbInst_create $block $master "${base}_delay_$stage"]
@@ -47,6 +49,11 @@ foreach port $ports {
 global_connect
 foreach inst $delay_cells {
   $inst setDoNotTouch 1
+}
+
+# repair may not buffer ahead of a chain, whose first cell it cannot move
+foreach net $register_nets {
+  $net setDoNotTouch 1
 }
 
 # the chain must give its delay at the fast corner, where the hold check binds;
