@@ -317,7 +317,14 @@ the slow and fast corners, in every mode. The port budgets are given in
        `SRAM budgets`_.
    * - SRAM inputs
      - Address, data and enables are registered beside each macro, with
-       delay for the macro's hold. See `SRAM budgets`_.
+       delay for the macro's hold. See `SRAM budgets`_. The BIST address
+       has a register of its own for the banks, so that their hold delay
+       stays out of the march loop.
+   * - read select
+     - The eight read registers span 3.1 mm of the band. Each half of the
+       band (banks 0 to 3 and 4 to 7) is selected into a register before
+       the halves meet in the read data register, which costs one cycle of
+       read latency.
    * - sample inputs
      - The capture registers sit at the pads. The clock's insertion delay
        makes hold the hard side, so hold is met with delay on the data.
@@ -469,15 +476,15 @@ is refilled through this loop:
      - 30 ns
    * - registered credit
      - 7.5 ns
-   * - bank input register, macro access, read register, read data register, FIFO write
-     - 37.5 ns
+   * - bank input register, macro access, read register, half-band register, read data register, FIFO write
+     - 45 ns
    * - write pointer synchronizer and copy register into samp_clk
      - 30 ns
    * - total
-     - 127.5 ns
+     - 135 ns
 
 Four words keep three records ready behind the serializer, which covers
-240 ns, nearly twice the loop. A credit count of free slots against reads
+240 ns, 1.8 times the loop. A credit count of free slots against reads
 in flight keeps the FIFO from overflowing.
 
 Drain read opportunity in a full buffer

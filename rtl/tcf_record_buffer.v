@@ -26,8 +26,9 @@ module tcf_record_buffer (
   output     [31:0]  record_count
 );
 
-  // bank input register, macro access, read register, read data register
-  localparam READ_LATENCY = 4;
+  // bank input register, macro access, read register, group register, read
+  // data register
+  localparam READ_LATENCY = 5;
 
   // fill_level keeps the count, so the pointers carry no wrap bit
   reg [10:0] write_pointer;
@@ -408,8 +409,12 @@ module tcf_record_buffer (
   // read data select, registered before it leaves for the record fifo
   reg [7:0]              read_select;
   reg [READ_LATENCY-1:0] read_stage;
-  reg [63:0]             read_word;
+  reg [63:0]             west_word;
+  reg [63:0]             east_word;
+  reg [63:0]             west_group;
+  reg [63:0]             east_group;
   reg [63:0]             read_record;
+  wire                   group_clk;
   wire                   record_clk;
   integer                index;
 
@@ -423,10 +428,31 @@ module tcf_record_buffer (
     end
   end
 
+  // the banks span 3.1 mm, so each half of the band is selected into a
+  // register of its own before the two halves meet
   always @(*) begin
-    read_word = 64'd0;
-    for (index = 0; index < 8; index = index + 1) begin
-      read_word = read_word | (bist_dout[index*64 +: 64] & {64{read_select[index]}});
+    west_word = 64'd0;
+    east_word = 64'd0;
+    for (index = 0; index < 4; index = index + 1) begin
+      west_word = west_word | (bist_dout[index*64 +: 64] & {64{read_select[index]}});
+      east_word = east_word | (bist_dout[(index+4)*64 +: 64] & {64{read_select[index+4]}});
+    end
+  end
+
+  tcf_clock_gate u_group_gate (
+    .clk(clk),
+    .enable(read_stage[READ_LATENCY-3]),
+    .scan_en(scan_en),
+    .gclk(group_clk)
+  );
+
+  always @(posedge group_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      west_group <= 64'd0;
+      east_group <= 64'd0;
+    end else begin
+      west_group <= west_word;
+      east_group <= east_word;
     end
   end
 
@@ -441,7 +467,7 @@ module tcf_record_buffer (
     if (!rst_n) begin
       read_record <= 64'd0;
     end else begin
-      read_record <= read_word;
+      read_record <= west_group | east_group;
     end
   end
 

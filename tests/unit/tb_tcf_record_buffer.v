@@ -3,7 +3,7 @@
 module tb_tcf_record_buffer;
 
   localparam DEPTH = 2048;
-  localparam LATENCY = 4;
+  localparam LATENCY = 5;
 
   // source modes
   localparam SOURCE_OFF = 0;
@@ -260,7 +260,7 @@ module tb_tcf_record_buffer;
       // delivery exactly LATENCY cycles after the issue
       if (pending_head != pending_tail && pending_due[pending_head % 16] == cycle) begin
         if (read_valid !== 1'b1) begin
-          report("read_valid missing four cycles after read_issue");
+          report("read_valid missing LATENCY cycles after read_issue");
         end else begin
           seq = pending_seq[pending_head % 16];
           if (read_data !== stored[seq % 65536]) begin
