@@ -26,8 +26,8 @@ proc tcf_head { iterm } {
       return [$inst findITerm CLK]
     }
     if { [string match rec_clk_leaf_* [$inst getName]] } {
-      set leaf [[[$inst findITerm A] getNet] getName]
-      return [[[ord::get_db_block] findInst $leaf] findITerm A]
+      set pair [tcf_driver_iterm [[$inst findITerm A] getNet]]
+      return [[$pair getInst] findITerm A]
     }
     if { ![regexp {^sg13g2_(buf|dlygate)} $master] || [$inst isDoNotTouch] } {
       return $iterm
@@ -88,7 +88,7 @@ proc tcf_delay_group { net heads stages index } {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input
-    set input [odb::dbNet_create $block $name]
+    set input [odb::dbNet_create $block ${name}_net]
     $input setSigType CLOCK
     [$inst findITerm X] connect $input
   }

@@ -9,7 +9,8 @@ set row_height [expr { [[[lindex [$block getRows] 0] getSite] getHeight] / doubl
 set ::tcf_trunk_master [[ord::get_db] findMaster $::env(TCF_TRUNK_BUFFER)]
 set ::tcf_trunk_cells {}
 
-# a trunk buffer centred on x y, driving a new net of its own name
+# a trunk buffer centred on x y, driving a new net named after it; a net and
+# an instance of one name make the extracted spef ambiguous
 proc tcf_trunk_buffer { name x y input } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -19,7 +20,7 @@ proc tcf_trunk_buffer { name x y input } {
     [expr { round($y * $dbu) - [$master getHeight] / 2 }]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm X] connect $output
   lappend ::tcf_trunk_cells $inst

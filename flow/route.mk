@@ -1,6 +1,10 @@
 # diodes beside the banks' pins, which their abstracts leave unprotected
 export PRE_GLOBAL_ROUTE_TCL = $(TCF_FLOW)/sram_antenna.tcl
 
+# the half-band read registers draw 256 bits into one spot of the sram
+# channel, which left one overflow after the stock 30 rounds
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
+
 # antennas are repaired after global routing with a margin on the ratio,
 # in place of the flow's own repair without one
 export SKIP_ANTENNA_REPAIR = 1

@@ -39,4 +39,20 @@ the run did not produce.
      - -
      - -
      - -
-     - 374,877 placed
+     - 377,667 placed
+   * - r04_clock_trees_global_route (f)
+     - global route, gate passed
+     - -0.41
+     - -0.86
+     - -0.04
+     - 0
+     - -
+     - -
+   * - r05_first_routes (b)
+     - detailed route, extracted
+     - -1.77
+     - -19.79
+     - -0.08
+     - 0
+     - 0 (router)
+     - -

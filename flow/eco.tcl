@@ -1,0 +1,64 @@
+# timing and electrical repair on the routed database, with parasitics
+# extracted from its own wires, then a new detailed route on the updated guides
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set ::clock_tree_built 1
+read_sdc $::env(TCF_SDC)
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+set spef $::env(RESULTS_DIR)/eco_before.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+read_spef $spef
+
+# with both corners in one session the forwarded clock's latency mixes them,
+# which reads -3 ns of hold at the record outputs; their hold is set by the
+# fixed delay chains and judged one corner at a time after this step
+set_false_path -hold -to [get_ports {rec_d[*] rec_valid}]
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+remove_fillers
+
+global_route -start_incremental
+repair_design -slew_margin $::env(TCF_SLEW_MARGIN) -cap_margin $::env(TCF_CAP_MARGIN) -verbose
+repair_timing -setup_margin $::env(TCF_ECO_SETUP_MARGIN) -hold_margin $::env(TCF_ECO_HOLD_MARGIN) \
+  -repair_tns 100 -verbose
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+
+# the router cannot take a routed database as its start (every net has a
+# guide, so old and new wires collide), so every signal wire is removed and
+# the whole design is routed again on the updated guides
+set removed 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr removed
+  }
+}
+puts "eco: wires of $removed nets removed"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+global_connect
+
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+  -verbose 1
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+source $::env(TCF_FLOW)/post_detail_route.tcl
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/eco_after.spef
+read_spef $::env(RESULTS_DIR)/eco_after.spef
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+check_antennas
+orfs_write_db $::env(RESULTS_DIR)/eco.odb
