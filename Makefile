@@ -12,7 +12,7 @@ ORFS = env TMPDIR=/tmp QT_QPA_PLATFORM=offscreen $(MAKE) --no-print-directory -f
   DESIGN_CONFIG=$(CURDIR)/flow/$(DESIGN).mk WORK_HOME=$(abspath $(BUILD))/orfs
 OPENROAD = openroad -no_init -exit
 
-.PHONY: all synth floorplan place cts global-route route gds final check-clocks check-tm2 test-check-tm2 ir-map ci-flow check-floorplan test-check-floorplan early clean FORCE
+.PHONY: all synth floorplan place cts global-route route eco gds final check-clocks check-tm2 test-check-tm2 ir-map ci-flow check-floorplan test-check-floorplan early clean FORCE
 all: ci-flow
 
 # A stage is redone when the content of its inputs changes, never by file date:
@@ -25,8 +25,8 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# settings of reports alone, which no stage reads
-REPORT_SETTINGS = PICTURE_% TIMING_% VIRUS_%
+# the work area and the settings of reports, which no stage reads
+REPORT_SETTINGS = BUILD=% PICTURE_% TIMING_% VIRUS_%
 
 RTL = $(or $(VERILOG_FILES),$(sort $(wildcard rtl/*.v)))
 SDC = constraints/$(DESIGN)_flow.sdc constraints/$(DESIGN)_common.sdc
@@ -104,6 +104,22 @@ $(OUT)/routed.odb: $(OUT)/global_routed.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(ORFS_RESULTS)/5_route.odb $@
 
+# repair on the routed database with extracted parasitics, and incremental
+# routing of the nets it touched
+ECO_INPUTS = $(SETUP) flow/eco.mk flow/eco.tcl flow/post_detail_route.tcl
+include flow/eco.mk
+
+eco: $(OUT)/eco.odb
+
+$(STAMPS)/eco.sum: FORCE
+	$(call stamp,$(ECO_INPUTS),openroad -version)
+
+$(OUT)/eco.odb: $(OUT)/routed.odb $(STAMPS)/eco.sum
+	cp $< $(ORFS_RESULTS)/5_route.odb
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	grep -E '^(worst slack|tns|eco:)' $(BUILD)/orfs/logs/ihp-sg13g2/$(DESIGN)/base/5_4_eco.log
+	cp $(ORFS_RESULTS)/eco.odb $@
+
 # gds: final database and report, seal ring, stream, then metal and front-end fill
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_SCRIPTS = $(KIT_KLAYOUT)/tech/scripts
@@ -116,8 +132,9 @@ gds: $(GDS_DIR)/$(DESIGN).gds
 $(STAMPS)/gds.sum: FORCE
 	$(call stamp,$(GDS_INPUTS),klayout -v)
 
-$(GDS_DIR)/$(DESIGN).gds: $(OUT)/routed.odb $(STAMPS)/gds.sum
+$(GDS_DIR)/$(DESIGN).gds: $(OUT)/eco.odb $(STAMPS)/gds.sum
 	@mkdir -p $(@D) $(ORFS_OBJECTS)
+	cp $< $(ORFS_RESULTS)/5_route.odb
 	$(ORFS) do-finish
 	@# the seal ring cell takes its width along y and its height along x
 	read width height < <(awk '/^UNITS/ { unit = $$4 } /^DIEAREA/ { print $$7 / unit, $$8 / unit; exit }' \
@@ -163,16 +180,38 @@ test-check-tm2:
 	  echo "FAIL tests/cases/tm2_ring_strap.py was accepted"; exit 1; fi
 	@echo "PASS tests/cases/tm2_ring_strap.py was rejected"
 
-# ir map of the grid, fed at the supply pads; the power-virus run's activity
-# is used where VIRUS_ACTIVITY names its dump, else a vectorless estimate
-VIRUS_ACTIVITY ?=
+# ir maps of the grid, fed at the supply pads, at both heavy workloads with the
+# activity of their bench runs on the database's own netlist; the limit of the
+# limits file holds at the workload of higher power
+VIRUS_DB ?= $(OUT)/final.odb
+VIRUS_SPEF ?= $(OUT)/final.spef
+VIRUS_WORKLOADS = virus virus_data
 IR_DIR = $(BUILD)/ir
+POWER_DIR = $(abspath $(BUILD))/power/$(basename $(notdir $(VIRUS_DB)))
+IR_LIMIT = $(shell awk -F' *= *' '$$1 == "ir_drop_pct" { print $$2 }' signoff/$(DESIGN).limits.toml)
+IR_ACTIVITY = $(MAKE) --no-print-directory -C tests/power DB=$(abspath $(VIRUS_DB)) OUT=$(POWER_DIR) \
+  WORKLOADS="$(VIRUS_WORKLOADS)"
+IR_MAP = TCF_ROOT=$(CURDIR) TCF_DB=$(abspath $(VIRUS_DB)) TCF_SPEF=$(if $(VIRUS_SPEF),$(abspath $(VIRUS_SPEF))) \
+  TCF_ACTIVITY="$(foreach workload,$(VIRUS_WORKLOADS),$(POWER_DIR)/$(workload).saif)" \
+  TCF_ACTIVITY_SCOPE=tcf_tb/dut TCF_MIN_ANNOTATED=90 TCF_IR_LIMIT=$(IR_LIMIT) \
+  QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads 4 flow/ir_map.tcl
 
-ir-map: $(OUT)/final.odb $(OUT)/final.spef
+ir-map: $(VIRUS_DB) $(VIRUS_SPEF)
+	$(IR_ACTIVITY)
 	@mkdir -p $(IR_DIR)
-	TCF_ROOT=$(CURDIR) TCF_DB=$< TCF_SPEF=$(OUT)/final.spef TCF_OUT=$(abspath $(IR_DIR)) \
-	  TCF_ACTIVITY=$(VIRUS_ACTIVITY) TCF_ACTIVITY_SCOPE=tcf_tb/dut TCF_REGISTER_ACTIVITY=0.25 \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/ir_map.tcl 2>&1 | tee $(IR_DIR)/ir_map.log
+	TCF_OUT=$(abspath $(IR_DIR)) $(IR_MAP) 2>&1 | tee $(IR_DIR)/ir_map.log
+
+# a case with the limit below the drop, which the check must reject
+.PHONY: test-ir-map
+test-ir-map: $(VIRUS_DB) $(VIRUS_SPEF)
+	$(IR_ACTIVITY)
+	@mkdir -p $(IR_DIR)/limit_low
+	@if TCF_OUT=$(abspath $(IR_DIR))/limit_low TCF_IR_CASE=$(CURDIR)/tests/cases/ir_limit_low.tcl $(IR_MAP) \
+	  > $(IR_DIR)/limit_low/ir_map.log 2>&1; then \
+	  echo "FAIL tests/cases/ir_limit_low.tcl was accepted"; exit 1; fi
+	@grep '^MISS' $(IR_DIR)/limit_low/ir_map.log || { tail -5 $(IR_DIR)/limit_low/ir_map.log; \
+	  echo "FAIL tests/cases/ir_limit_low.tcl did not reach the limit"; exit 1; }
+	@echo "PASS tests/cases/ir_limit_low.tcl was rejected"
 
 # checks on the placed design
 ci-flow: $(OUT)/placed.odb
