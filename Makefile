@@ -38,7 +38,7 @@ FLOORPLAN_INPUTS = $(SETUP) flow/floorplan.mk flow/place.mk flow/outline.tcl flo
 PLACE_INPUTS = $(SETUP) flow/place.mk flow/pre_detail_place.tcl flow/scan_stitch.tcl
 CTS_INPUTS = $(SETUP) $(SDC) flow/cts.mk flow/pre_cts.tcl flow/record_delay.tcl flow/clock_gates.tcl \
   flow/clock_trunks.tcl flow/post_cts.tcl flow/clock_balance.tcl
-ROUTE_INPUTS = $(SETUP) flow/route.mk flow/route_layers.tcl flow/sram_antenna.tcl flow/post_global_route.tcl flow/pre_detail_route.tcl \
+ROUTE_INPUTS = $(SETUP) flow/route.mk flow/route_layers.tcl flow/pre_global_route.tcl flow/sram_antenna.tcl flow/post_global_route.tcl flow/pre_detail_route.tcl \
   flow/post_detail_route.tcl
 GDS_INPUTS = $(SETUP) flow/gds.mk flow/fill_front_end.py
 

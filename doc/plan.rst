@@ -186,17 +186,20 @@ crossing is left unconstrained.
 Floorplan
 ---------
 
-The die is about 4,440 um wide and, at the current estimate, about 1,382 um
-high. Both sizes are derived under `Sizes and margins`_. The pad ring holds
+The die is 4,435.00 um wide and 1,319.22 um high, 5,850,741 um\ :sup:`2`.
+The width is set by the south pad row and the height by 52% utilization,
+both derived under `Sizes and margins`_, and the outline is fixed at RTL
+freeze. The pad ring holds
 79 pads of 80 by 180 um with ``sg13g2_Corner`` cells and pad fillers. The
 south edge carries the sample bus, the record bus, both forwarded clocks,
 ``rec_valid`` and four I/O supply pads, in the order of the previous part,
 because the board, front end and FPGA carry over. Core supply pads stand only
 on the north, east and west edges. :doc:`pinout` lists every pad.
 
-The core box starts 370 um inside each die edge, which is the 140 um bond pad
-and seal ring offset, the 180 um pad depth and 50 um for the core ring and
-its clearance.
+The core box runs from (370.08, 370.44) to (4,064.64, 948.78) um, so it is
+3,694.56 by 578.34 um (2,136,712 um\ :sup:`2`). It starts about 370 um
+inside each die edge, which is the 140 um bond pad and seal ring offset, the
+180 um pad depth and 50 um for the core ring and its clearance.
 
 SRAM band
 ~~~~~~~~~
@@ -416,21 +419,18 @@ planned at 52%. The core height is therefore
    H = \frac{A_\mathrm{cells} + A_\mathrm{macros}}{0.52 \times 3700\ \mathrm{um}}
 
 with :math:`A_\mathrm{macros} = 8 \times 784.48 \times 118.78 = 745{,}444\
-\mathrm{um^2}`. The cell area :math:`A_\mathrm{cells}` is the one figure still
-to come. It is measured at the first synthesis, after ``DESKEW_DEPTH`` has
-been set within 24 to 48 to bring the cell count nearest 29,000, and the
-height is fixed from it at RTL freeze.
+\mathrm{um^2}`. The cell area was measured on the placed design at
+``DESKEW_DEPTH`` 48 (r03_fixed_placement), and the core height set to 578 um
+from it. At RTL freeze the placed cells take 385,050 um\ :sup:`2`, which
+gives 52.9% of the core. The die is then 578.34 + 370.44 x 2 = 1,319.22 um
+high. The planning estimate of 0.49 mm\ :sup:`2` for 29,000 cells, which
+gave a 642 um core, no longer applies, because the design synthesizes to
+about 14,000 cells without buffers.
 
-Until then the planning estimate of 0.49 mm\ :sup:`2` for 29,000 cells
-stands in for it. **This is an estimate and is replaced by the measured
-area.** With it the core is 642 um high, the die 642 + 2 x 370 = 1,382 um
-high, and the die area about 6.14 mm\ :sup:`2`.
-
-At the estimate the SRAM band with its outer halos takes 388 um of the
-height (10 + 118.78 + 130 + 118.78 + 10 um), which leaves about 254 um for
-the logic band. The standard cells then fill about a third of the core area
-outside the macros and their halos. The west and east pad rows are about
-742 um long, which holds their six pads of 80 um each.
+The SRAM band with its lower halo takes 377.56 um of the height (118.78 +
+130 + 118.78 + 10 um, the upper row flush with the core's north edge), which
+leaves about 200 um for the logic band. The west and east pad rows are
+about 680 um long, which holds their six pads of 80 um each.
 
 SRAM channel density
 ~~~~~~~~~~~~~~~~~~~~

@@ -28,6 +28,36 @@ global_route -start_incremental
 repair_design -slew_margin $::env(TCF_SLEW_MARGIN) -cap_margin $::env(TCF_CAP_MARGIN) -verbose
 repair_timing -setup_margin $::env(TCF_ECO_SETUP_MARGIN) -hold_margin $::env(TCF_ECO_HOLD_MARGIN) \
   -repair_tns 100 -verbose
+
+# the banks' inputs need about 1.3 ns of hold at the slow corner, against a
+# clock that reaches the banks up to 0.9 ns after their input registers, and
+# repair_timing rolls its hold buffers back once any setup path degrades;
+# those pins have over 6 ns of setup slack, so each one that still misses
+# hold gets a delay cell of its own beside the pin
+set hold_cell [get_lib_cells */$::env(TCF_ECO_HOLD_CELL)]
+set hold_cells 0
+for { set round 0 } { $round < 3 } { incr round } {
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 2000 -slack_max $::env(TCF_ECO_HOLD_MARGIN)] {
+    set pin [get_property $path endpoint]
+    if { [[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] } {
+      lappend pins $pin
+    }
+  }
+  if { [llength $pins] == 0 } {
+    break
+  }
+  foreach pin [lsort -unique $pins] {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2000.0 }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2000.0 }]
+    insert_buffer -buffer_cell $hold_cell -load_pins $pin -location [list $x $y] \
+      -buffer_name eco_hold_$hold_cells -net_name eco_hold_${hold_cells}_net
+    incr hold_cells
+  }
+}
+puts "eco: $hold_cells hold delay cells at bank pins"
+
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement

@@ -1,9 +1,7 @@
-# diodes beside the banks' pins, which their abstracts leave unprotected
-export PRE_GLOBAL_ROUTE_TCL = $(TCF_FLOW)/sram_antenna.tcl
-
-# the half-band read registers draw 256 bits into one spot of the sram
-# channel, which left one overflow after the stock 30 rounds
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
+# diodes beside the banks' pins, and the metal5 reserve lowered for global
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(TCF_FLOW)/pre_global_route.tcl
+export TCF_METAL5_ADJUSTMENT = 0.10
 
 # antennas are repaired after global routing with a margin on the ratio,
 # in place of the flow's own repair without one
@@ -12,9 +10,11 @@ export POST_GLOBAL_ROUTE_TCL = $(TCF_FLOW)/post_global_route.tcl
 export TCF_ANTENNA_RATIO_MARGIN = 30
 export TCF_ANTENNA_ITERATIONS = 5
 
-# detailed routing starts only from a global route that is nearly met
+# detailed routing starts only from a global route that is nearly met; hold
+# at the banks' inputs is left to the repair on the extracted wires, since
+# here repair_timing rolls back every hold buffer once setup degrades
 export TCF_ROUTE_SETUP_LIMIT = -0.3
-export TCF_ROUTE_HOLD_LIMIT = -0.05
+export TCF_ROUTE_HOLD_LIMIT = -0.35
 
 # fill cells go in before detailed routing; decap cells break M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
