@@ -28,6 +28,8 @@ global_route -start_incremental
 repair_design -slew_margin $::env(TCF_SLEW_MARGIN) -cap_margin $::env(TCF_CAP_MARGIN) -verbose
 repair_timing -setup_margin $::env(TCF_ECO_SETUP_MARGIN) -hold_margin $::env(TCF_ECO_HOLD_MARGIN) \
   -repair_tns 100 -verbose
+source $::env(TCF_FLOW)/eco_electrical.tcl
+repair_timing -setup -setup_margin $::env(TCF_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 
 # the banks' inputs need about 1.3 ns of hold at the slow corner, against a
 # clock that reaches the banks up to 0.9 ns after their input registers, and
