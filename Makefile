@@ -244,7 +244,7 @@ early: $(OUT)/placed.odb
 # the whole sign-off on the final layout, then the project's own checks; a
 # miss of either stands in signoff/pending with its figure
 SIGNOFF_OUT = $(BUILD)/signoff/$(DESIGN)
-OWN_CHECKS = scan-final check-clocks check-tm2 test-check-tm2 check-floorplan-final ir-map
+OWN_CHECKS = scan-final check-clocks check-tm2 test-check-tm2 check-floorplan-final ir-map test-ir-map
 
 .PHONY: signoff signoff-run scan-final handoff check-floorplan-final
 signoff: final
