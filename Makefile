@@ -26,7 +26,7 @@ define stamp
 endef
 
 # the work area and the settings of reports, which no stage reads
-REPORT_SETTINGS = BUILD=% PICTURE_% TIMING_% VIRUS_%
+REPORT_SETTINGS = BUILD=% PICTURE_% SIGNOFF_% TIMING_% VIRUS_%
 
 RTL = $(or $(VERILOG_FILES),$(sort $(wildcard rtl/*.v)))
 SDC = constraints/$(DESIGN)_flow.sdc constraints/$(DESIGN)_common.sdc
@@ -262,8 +262,8 @@ signoff: final
 
 signoff-run: $(OUT)/final.odb $(OUT)/final.gds $(OUT)/synth.v
 	@mkdir -p $(BUILD)/signoff
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff/$(DESIGN).log
-	@cp $(BUILD)/signoff/$(DESIGN).log $(SIGNOFF_OUT)/signoff.log
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log
+	@cp $(SIGNOFF_OUT).log $(SIGNOFF_OUT)/signoff.log
 
 # scan shift, capture and four-state simulations of the final netlist
 scan-final: $(OUT)/final.odb

@@ -86,11 +86,13 @@ check_placement
 global_connect
 source $::env(TCF_FLOW)/post_detail_route.tcl
 
+check_antennas
+
+# written ahead of the extraction, which drops the router's patches
+orfs_write_db $::env(RESULTS_DIR)/eco.odb
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/eco_after.spef
 read_spef $::env(RESULTS_DIR)/eco_after.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-check_antennas
-orfs_write_db $::env(RESULTS_DIR)/eco.odb
