@@ -56,3 +56,19 @@ the run did not produce.
      - 0
      - 0 (router)
      - -
+   * - r06_first_full_pass (a)
+     - GDS and whole sign-off
+     - -0.42
+     - -2.43
+     - met
+     - 0
+     - 9,863 (router's checker)
+     - -
+   * - r06_first_full_pass (b)
+     - GDS and whole sign-off after the electrical ECO
+     - -0.33
+     - -1.96
+     - met
+     - 0
+     - 0 (router's checker); kit decks not finished
+     - 476,275 cells

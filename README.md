@@ -2,37 +2,50 @@
 
 Baluster-TCF is a 16-channel timing-capture chip for a benchtop logic analyzer, in IHP SG13G2. It samples each channel at 200 MS/s on a 100 MHz source-synchronous bus, removes each channel's calibrated skew, flags pulses narrower than the programmed sample period, and stores a 64-bit record for every 5 ns instant at which some channel changes. Records wait in a 2,048-entry buffer of eight 256x64 SRAM banks and leave on an 8-bit source-synchronous bus; an SPI port reaches the registers and starts the memory BIST. The core runs at 133 MHz. The chip is one flat level, `tcf_chip`: 79 pads, the core `tcf_core` and the eight banks.
 
-![tcf_chip placed](runs/r03_fixed_placement.png)
+![tcf_chip routed](runs/r06_first_full_pass.png)
 
-The design is **not signed off**. It has been placed, and the back end (clock tree, routing, GDS) and the whole sign-off run are the open work.
+The design is **not signed off**. It has been taken through routing, the ECO stage, GDS with seal ring and fill, and the whole `signoff run` in every mode; its misses stand in signoff/pending. RTL freeze is declared below. The figures come from commit "ECO writes its database ahead of the extraction; sign-off runs keep their own log" (run r06 b).
 
 ## Targets and results
 
-Figures come from the run named in the last column; runs/ holds each record. Commit: the one that adds this table.
+Figures come from the run named in the last column; runs/ holds each record.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bench on RTL, 12 runs | all pass | 12 of 12 pass | signoff `bench` |
+| Bench on RTL, 12 runs | all pass | 12 of 12 pass | r06 b, signoff `bench` |
+| Bench on the synthesized and final netlists | all pass | 24 of 24 pass | r06 b, signoff `gatesim` |
 | Sample words accepted | 100% | 100.0% | `+test=virus` |
 | Drain clocks per record | at most 8 | 8.000 | `+test=virus` |
 | Records per word, virus load | at least 2 | 2.000 | `+test=virus` |
-| Line and branch coverage | 90% | 99.6% lines, 99.0% branches | signoff `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 | 86.7%, 80.0% | signoff `mutants` |
-| Planned size | 29,000 cells (estimate) | 13,761 cells without ABC buffers at DESKEW_DEPTH 48 | r01 |
-| Utilization | 52% | 52.4% | r03 |
-| Setup, slow corner, every mode | 0 ns | open: placed and not yet routed | r03 |
-| Hold, slow and fast corners | 0 ns | open | not run |
-| Clock skew per domain | 0.6 ns | open | not run |
-| Insertion delay from the pad | 3.5 ns | open | not run |
-| Static IR drop per rail at the virus power | 1.6% | open | not run |
-| DRC and LVS | clean | open | not run |
-| Memory BIST on the final netlist | passes every bank | passes on RTL | `+test=bist` |
+| Line and branch coverage | 90% | 99.6% lines, 99.5% branches | signoff `coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | signoff `mutants` |
+| Planned size | 29,000 cells (estimate) | 14,098 cells | r06 b, signoff `size` |
+| Utilization at placement | 52% | 52.9% | frozen RTL, floorplan check |
+| Setup, slow corner, func and bist | 0 ns | -0.328 ns, 18 endpoints | r06 b, signoff `slack` (open) |
+| Setup, shift | 0 ns | met | r06 b |
+| Hold, slow and fast corners, every mode | 0 ns | met | r06 b |
+| Recovery and removal | 0 ns | met | r06 b |
+| Clock skew per domain | 0.6 ns | core_clk 1.015 ns at slow (open), samp_clk 0.434, spi_sclk 0.283 | r06 b, `make check-clocks` |
+| Insertion delay from the pad | 3.5 ns | 3.134 ns | r06 b, `make check-clocks` |
+| Clock-pin slew at the typical corner | 150 ps | 250.6 ps on 14 of 4,025 pins (open) | r06 b, signoff `clocks` |
+| Static IR drop per rail at the virus power | 1.6% | 0.11% VDD, 0.12% VSS at 25.26 mW in the core and banks | r06 b, signoff `ir` |
+| Static IR drop at the higher of the two heavy workloads | 1.6% | 0.247% VDD, 0.229% VSS at 36.53 mW (`virus_data`) | r06 b, `make ir-map` |
+| TopMetal2 spacing (TM2.bR) | none under 5 um | none | r06 b, `make check-tm2` |
+| LVS | clean | 26 of 26 | r06 b, signoff `lvs` |
+| DRC | clean | not finished in the session | r06, signoff `drc` (open) |
+| Router's checker, opens, shorts | none | none | r06 b, signoff `routing` |
+| Scan chains, shift, capture and four-state on the final netlist | pass | shift 25 of 25, capture 16 of 16, capture with reset 32 of 32, four-state 11 of 11 | r06 b, `make scan-final` |
+| Memory BIST on the final netlist | passes every bank | passes (`+test=bist` in gatesim) | r06 b |
 
 ## What is closed and what is open
 
-Closed: the specification (doc/), the reference model and the self-checking top-level testbench (tb/), the RTL of every unit of the architecture, the constraints of the modes `func`, `shift` and `bist` (constraints/), the flow through placement with scan flops and five stitched chains, the floorplan and scan check, and the Murphi models of the FIFO reset handshake and the record buffer pipeline (model/).
+Closed: the specification (doc/), the reference model and the self-checking top-level testbench (tb/), the RTL of every unit of the architecture (frozen, see below), the constraints of the modes `func`, `shift` and `bist` (constraints/), the flow from synthesis through scan, the clock trees, global and detailed routing, the ECO stage and the GDS with seal ring and fill, the floorplan and scan check, the clock skew and insertion check, the TopMetal2 spacing check, the IR maps at both heavy workloads, the scan simulations of the final netlist, and the Murphi models of the FIFO reset handshake and the record buffer pipeline (model/). The whole `signoff run` has been run on the routed GDS in every mode (r06).
 
-Open, in the order of the work: the clock trees, routing, GDS with seal ring and fill, the whole `signoff run` in every mode, the IR maps, and RTL freeze. The design review's planned checks are listed in doc/design_review.rst.
+Open, each with its figure in signoff/pending: setup at the slow corner (-0.328 ns on 18 endpoints), 2 slew and 7 load misses, clock-pin slew on 14 pins, core_clk skew of 1.015 ns at the slow corner, utilization and SRAM channel density on the final layout against the placement targets, and the sign-off's `drc` group, which had not finished when the session ended. The sign-off counts the pads' own TopMetal2 pins onto their bond pads as signal routing above Metal5; that row starts with 'tool:', and the router's layer range of Metal2 to Metal5, which the floorplan check holds, stands in for it. The logic band is not yet spread one slice per channel as the plan lays it out. Four mutants survive (see runs/r06_first_full_pass.rst).
+
+## RTL freeze
+
+The RTL is frozen at commit "Read select in two halves of the band, one cycle more of read latency". From then on an RTL change needs a reason from a report, a review or a failing test. The outline that 52% utilization gives is stated in the plan, section Floorplan: die 4,435.00 x 1,319.22 um (5,850,741 um2), core box (370.08, 370.44) to (4,064.64, 948.78) um.
 
 ## Tools
 
@@ -46,8 +59,15 @@ The test command is `make ci`. It runs the unit benches, the sign-off's lock, de
 |---|---|
 | `make unit` | unit benches of every unit in Icarus |
 | `make function` | signoff lock, design, bench, mutants, coverage |
-| `make synth`, `floorplan`, `place` | the flow's stages, each redone when the content of its inputs changes |
-| `make check-floorplan` | floorplan and scan targets on the placed database |
+| `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `eco`, `gds`, `final` | the flow's stages, each redone when the content of its inputs changes |
+| `make signoff` | from a clean checkout to GDS, then `signoff run signoff/tcf_chip.toml` with every group, then the project's own checks |
+| `make timing` | worst paths of a database in every mode at both corners, one corner loaded at a time |
+| `make check-floorplan`, `check-floorplan-final` | floorplan and scan targets on the placed or final database |
+| `make check-clocks` | skew and insertion delay from the pad, per domain, mode and corner |
+| `make check-tm2`, `test-check-tm2` | TopMetal2 spacing as the kit's TM2.bR, and the case it must reject |
+| `make scan-final` | scan shift, capture and four-state simulations of the final netlist |
+| `make ir-map`, `test-ir-map` | IR maps per rail at both heavy workloads, and the case that must fail |
+| `make handoff` | GDS, abstract LEF, Liberty per corner, netlist, SPEF and SDC |
 | `make early` | `signoff run --early` on the placed database |
 | `make picture` | layout picture of a database for the run records |
 | `make model` | the Murphi models, outside CI |
@@ -60,11 +80,11 @@ The test command is `make ci`. It runs the unit benches, the sign-off's lock, de
 |---|---|
 | rtl/ | Verilog, one module per file |
 | tb/ | reference model and top-level testbench |
-| tests/unit/, tests/scan/ | unit benches; scan shift, capture and four-state netlist simulations |
+| tests/unit/, tests/scan/, tests/power/ | unit benches; scan shift, capture and four-state netlist simulations; netlist activity for the IR maps |
 | tests/cases/ | bad inputs that the project's own checks must reject |
 | constraints/ | SDC by mode |
 | flow/ | flow settings by stage and the Tcl scripts of each stage |
-| signoff/ | sign-off configuration and the locked limits |
+| signoff/ | sign-off configuration, the locked limits and the pending list |
 | model/ | Murphi models |
 | doc/ | the plan, interface, registers, pinout, integration notes and design review |
 | runs/ | the table of runs and their records |
