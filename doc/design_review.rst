@@ -159,8 +159,8 @@ Second review
        channels offset by one instant and a glitch period of 3, which still
        gives two records per word. The grid is signed off at the higher
        power of the two.
-     - ``+test=virus``, ``+test=virus_data``, and the IR run at the higher
-       power
+     - ``+test=virus``, ``+test=virus_data``, and ``make ir-map``, which
+       holds the drop to the limit at the higher power of the two
    * - S2
      - A scan load leaves 0 in the last stage of the core reset
        synchronizer with ``rst_n`` high. When ``scan_en`` falls for capture
