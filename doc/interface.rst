@@ -164,7 +164,7 @@ Deskew
 ~~~~~~
 
 Each channel has a delay d in instants, from 0 to ``DESKEW_DEPTH`` - 1.
-``DESKEW_DEPTH`` is fixed at synthesis (32 planned, 24 to 48 accepted). The
+``DESKEW_DEPTH`` is fixed at synthesis at 48 (24 to 48 accepted). The
 state of a channel with delay d at timestamp t is its input d instants
 earlier than the input of an undelayed channel at t. A
 write to ``DESKEW`` c of a 16-bit value above ``DESKEW_DEPTH`` - 1 stores

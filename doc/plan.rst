@@ -378,8 +378,9 @@ high.
 The reset synchronizers are in the chains, and their bypass ends when
 ``scan_en`` falls for capture. Every scan load must therefore put 1 in every
 reset-synchronizer flop, as the test rule in :doc:`integration` states. The
-scan shift simulation flushes a pattern through every chain. A simulation
-that loads a pattern, lowers ``scan_en``, captures and unloads is planned.
+scan shift simulation flushes a pattern through every chain, and a capture
+simulation loads a pattern, lowers ``scan_en``, captures in each domain and
+unloads, both on the final netlist.
 
 Sizes and margins
 -----------------
