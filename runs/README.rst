@@ -71,4 +71,4 @@ the run did not produce.
      - met
      - 0
      - 0 (router's checker); kit decks not finished
-     - 476,275 cells
+     - 476,275 final
