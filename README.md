@@ -4,7 +4,7 @@ Baluster-TCF is a 16-channel timing-capture chip for a benchtop logic analyzer, 
 
 ![tcf_chip routed](runs/r06_first_full_pass.png)
 
-The design is **not signed off**. It has been taken through routing, the ECO stage, GDS with seal ring and fill, and the whole `signoff run` in every mode; its misses stand in signoff/pending. RTL freeze is declared below. The figures come from commit "ECO writes its database ahead of the extraction; sign-off runs keep their own log" (run r06 b).
+The design is **not signed off**. It has been taken through routing, the ECO stage, GDS with seal ring and fill, and the whole `signoff run` in every mode, whose `drc` group had not finished when the session ended; its misses stand in signoff/pending. RTL freeze is declared below. The figures come from commit "ECO writes its database ahead of the extraction; sign-off runs keep their own log" (run r06 b).
 
 ## Targets and results
 
@@ -39,7 +39,7 @@ Figures come from the run named in the last column; runs/ holds each record.
 
 ## What is closed and what is open
 
-Closed: the specification (doc/), the reference model and the self-checking top-level testbench (tb/), the RTL of every unit of the architecture (frozen, see below), the constraints of the modes `func`, `shift` and `bist` (constraints/), the flow from synthesis through scan, the clock trees, global and detailed routing, the ECO stage and the GDS with seal ring and fill, the floorplan and scan check, the clock skew and insertion check, the TopMetal2 spacing check, the IR maps at both heavy workloads, the scan simulations of the final netlist, and the Murphi models of the FIFO reset handshake and the record buffer pipeline (model/). The whole `signoff run` has been run on the routed GDS in every mode (r06).
+Closed: the specification (doc/), the reference model and the self-checking top-level testbench (tb/), the RTL of every unit of the architecture (frozen, see below), the constraints of the modes `func`, `shift` and `bist` (constraints/), the flow from synthesis through scan, the clock trees, global and detailed routing, the ECO stage and the GDS with seal ring and fill, the floorplan and scan check, the clock skew and insertion check, the TopMetal2 spacing check, the IR maps at both heavy workloads, the scan simulations of the final netlist, and the Murphi models of the FIFO reset handshake and the record buffer pipeline (model/). The whole `signoff run` has been started on the routed GDS in every mode (r06), and every group but `drc` finished.
 
 Open, each with its figure in signoff/pending: setup at the slow corner (-0.328 ns on 18 endpoints), 2 slew and 7 load misses, clock-pin slew on 14 pins, core_clk skew of 1.015 ns at the slow corner, utilization and SRAM channel density on the final layout against the placement targets, and the sign-off's `drc` group, which had not finished when the session ended. The sign-off counts the pads' own TopMetal2 pins onto their bond pads as signal routing above Metal5; that row starts with 'tool:', and the router's layer range of Metal2 to Metal5, which the floorplan check holds, stands in for it. The logic band is not yet spread one slice per channel as the plan lays it out. Four mutants survive (see runs/r06_first_full_pass.rst).
 
