@@ -106,7 +106,7 @@ $(OUT)/routed.odb: $(OUT)/global_routed.odb
 
 # repair on the routed database with extracted parasitics, and incremental
 # routing of the nets it touched
-ECO_INPUTS = $(SETUP) flow/eco.mk flow/eco.tcl flow/eco_electrical.tcl flow/post_detail_route.tcl
+ECO_INPUTS = $(SETUP) flow/eco.mk flow/eco.tcl flow/eco_clock.tcl flow/eco_electrical.tcl flow/post_detail_route.tcl
 include flow/eco.mk
 
 eco: $(OUT)/eco.odb

@@ -282,7 +282,13 @@ grid has these parts:
   denser pitch over the south band,
 - Metal5 straps across every macro, joining its Metal4 ``VDD!``,
   ``VDDARRAY!`` and ``VSS!`` pins,
-- Metal1 rails along the standard-cell rows.
+- Metal1 rails along the standard-cell rows,
+- straps of its own from each supply pad across the ring, on TopMetal2, or
+  on TopMetal1 where a VSS strap passes under the VDD ring on the north
+  edge. Each is laid as fingers of at most 25 um, 6 um apart, since metal
+  wider than 30 um needs slits (the kit's Slt.c), and the fingers keep clear
+  of the grid's own straps of the same net, whose vias would otherwise
+  overlap theirs (TV2.a, TV2.b) or leave a notch beside them (TM1.b).
 
 TopMetal2 shapes keep 5 um apart where either of them is wider than 5 um and
 they run side by side for more than 50 um. This is the kit's TM2.bR. It

@@ -77,18 +77,20 @@ foreach clock {core_clk samp_clk spi_sclk} {
 # the forwarded clock leaves beside the record output registers
 set output_registers {}
 foreach port [get_ports {rec_d[*] rec_valid}] {
-  foreach register [all_fanin -to $port -startpoints_only -only_cells] {
+  foreach register [get_fanin -to [get_nets [get_full_name $port]] -startpoints_only -only_cells] {
     foreach clock_pin [get_pins -of_objects $register -filter "is_clock"] {
       lappend output_registers [get_property $clock_pin arrival_max_rise]
     }
   }
 }
-set pad_input [get_pins -of_objects [get_nets -of_objects [get_ports rec_clk]] -filter "direction == input"]
-if { [llength $output_registers] > 0 } {
-  puts [format "record output registers %.3f to %.3f ns, rec_clk pad input %.3f ns" \
-    [tcl::mathfunc::min {*}$output_registers] [tcl::mathfunc::max {*}$output_registers] \
-    [get_property [get_pins [get_full_name [get_cells -of_objects $pad_input]]/c2p] arrival_max_rise]]
+set pad_cell [get_cells -of_objects [get_pins -of_objects [get_nets rec_clk]] -filter "ref_name =~ sg13g2_IOPad*"]
+if { [llength $output_registers] == 0 || [llength $pad_cell] != 1 } {
+  puts "check-clocks $mode $corner: record output registers or rec_clk pad not found"
+  exit 1
 }
+puts [format "record output registers %.3f to %.3f ns, rec_clk pad input %.3f ns" \
+  [tcl::mathfunc::min {*}$output_registers] [tcl::mathfunc::max {*}$output_registers] \
+  [get_property [get_pins [get_full_name $pad_cell]/c2p] arrival_max_rise]]
 
 if { $failures > 0 } {
   puts "check-clocks $mode $corner: $failures domains over the limits"

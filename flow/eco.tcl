@@ -24,7 +24,17 @@ report_tns
 
 remove_fillers
 
+# the global router reserves less of metal2 and metal3 than for the first
+# route: only the nets that the repair touches are routed again, and the
+# balance's buffers in the bank channel overflowed the first route's reserve
+set_global_routing_layer_adjustment Metal2 $::env(TCF_ECO_METAL2_ADJUSTMENT)
+set_global_routing_layer_adjustment Metal3 $::env(TCF_ECO_METAL3_ADJUSTMENT)
 global_route -start_incremental
+
+# the clock trees first, read against the extracted wires, so that the
+# timing repair below sees the balanced trees
+source $::env(TCF_FLOW)/eco_clock.tcl
+
 repair_design -slew_margin $::env(TCF_SLEW_MARGIN) -cap_margin $::env(TCF_CAP_MARGIN) -verbose
 repair_timing -setup_margin $::env(TCF_ECO_SETUP_MARGIN) -hold_margin $::env(TCF_ECO_HOLD_MARGIN) \
   -repair_tns 100 -verbose
@@ -60,6 +70,11 @@ for { set round 0 } { $round < 3 } { incr round } {
 }
 puts "eco: $hold_cells hold delay cells at bank pins"
 
+# the hold cells that repair_timing strings at a driver can take its long
+# wire with them (a dlygate4sd3_1 read 337 fF after the route, limit 300),
+# so slew and load are repaired once more behind every repair
+repair_design -slew_margin $::env(TCF_SLEW_MARGIN) -cap_margin $::env(TCF_CAP_MARGIN) -verbose
+
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
@@ -76,7 +91,9 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: wires of $removed nets removed"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# the new cells can leave a few global cells over capacity, which the
+# detailed router resolves; the overflow is printed by the router
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 global_connect
 
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \

@@ -14,10 +14,12 @@ def um(value):
 
 
 # one tile of 5 um: an activ square crossed by a poly bar that overhangs it
-# by the end cap of 0.18 um and keeps 0.84 um from the next tile's bar
+# by the end cap of 0.18 um and keeps 0.84 um from the next tile's bar; the
+# bar is 3 um tall, since the cells and banks alone leave GatPoly under its
+# global density of 15% (GFil.g read 14.0% with a bar of 2.4 um)
 pitch_um = 5.0
 activ_box = (0.6, 0.6, 4.4, 4.4)
-poly_box = (0.42, 1.3, 4.58, 3.7)
+poly_box = (0.42, 1.0, 4.58, 4.0)
 keep_out_um = 2.0
 
 edge_seal = layout.layer(39, 0)

@@ -9,6 +9,17 @@ set core [$block getCoreArea]
 set via [$tech findVia TopVia2EWNS]
 set clearance [expr { 5 * $dbu }]
 
+# a strap wider than 30 um needs slits (Slt.c), so each strap is laid as
+# fingers of at most 25 um, 6 um apart, which keeps TM2.bR's 5 um between
+# fingers that run side by side over 50 um
+set finger_width [expr { 25 * $dbu }]
+set finger_gap [expr { 6 * $dbu }]
+
+# a core strap of the same net on the strap's layer would overlap the strap
+# and its vias would land on the grid's own (TV2.a, TV2.b), or leave a notch
+# beside it (TM1.b): the fingers keep clear of those straps too
+set same_net_clearance [dict create TopMetal1 [expr { 2 * $dbu }] TopMetal2 [expr { 6 * $dbu }]]
+
 proc tcf_shapes { net layer } {
   set boxes {}
   foreach swire [$net getSWires] {
@@ -44,6 +55,18 @@ proc tcf_free_intervals { low high blocks clearance } {
     set free $next
   }
   return $free
+}
+
+# an interval split into equal fingers of at most the given width
+proc tcf_fingers { low high width gap } {
+  set count [expr { int(ceil(double($high - $low + $gap) / ($width + $gap))) }]
+  set each [expr { ($high - $low - ($count - 1) * $gap) / $count }]
+  set fingers {}
+  for { set index 0 } { $index < $count } { incr index } {
+    set start [expr { $low + $index * ($each + $gap) }]
+    lappend fingers [list $start [expr { $start + $each }]]
+  }
+  return $fingers
 }
 
 proc tcf_via_array { swire via x0 y0 x1 y1 dbu } {
@@ -162,12 +185,36 @@ foreach inst [$block getInsts] {
     }
   }
   lassign $along low high
-  set swire [odb::dbSWire_create $net ROUTED]
-  foreach interval [tcf_free_intervals $low $high $blocks $clearance] {
-    lassign $interval b0 b1
-    if { $b1 - $b0 < 2 * $dbu } {
+  set free [tcf_free_intervals $low $high $blocks $clearance]
+  set own_blocks {}
+  foreach box [tcf_shapes $net $strap_layer] {
+    lassign $box x0 y0 x1 y1
+    if { $box == $ring } {
       continue
     }
+    if { $vertical && $y1 > $a0 && $y0 < $a1 } {
+      lappend own_blocks [list $x0 $x1]
+    } elseif { !$vertical && $x1 > $a0 && $x0 < $a1 } {
+      lappend own_blocks [list $y0 $y1]
+    }
+  }
+  set own_clearance [dict get $same_net_clearance [$strap_layer getName]]
+  set fingers {}
+  foreach interval $free {
+    lassign $interval f0 f1
+    foreach piece [tcf_free_intervals $f0 $f1 $own_blocks $own_clearance] {
+      lassign $piece b0 b1
+      if { $b1 - $b0 >= 2 * $dbu } {
+        lappend fingers {*}[tcf_fingers $b0 $b1 $finger_width $finger_gap]
+      }
+    }
+  }
+  if { [llength $fingers] == 0 } {
+    utl::error FLW 22 "no room for a $net_name strap from [$inst getName]"
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach finger $fingers {
+    lassign $finger b0 b1
     if { $vertical } {
       odb::dbSBox_create $swire $strap_layer $b0 $a0 $b1 $a1 STRIPE
       if { $strap_layer != $ring_layer } {
