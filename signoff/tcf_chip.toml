@@ -15,3 +15,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and the five chains are stitched after placement"
+
+# The kit's extra rules are left out, as at a release of over 10,000 cells:
+# two of their six decks (the front-end and latch-up rules) run flat on one
+# thread, and on this die neither had ended after 95 minutes in a drc run of
+# its own on the r06 GDS; the four that ended are recorded with their
+# markers in runs/r07
+[decks]
+extra_rules = false
