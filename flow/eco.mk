@@ -31,6 +31,9 @@ export TCF_ECO_BALANCE_COARSE_CELL = sg13g2_dlygate4sd3_1
 export TCF_ECO_BALANCE_COARSE_STAGE = 0.6
 
 # global-route reserve for the nets that the ECO routes again (0.65 and 0.5
-# for the first route)
-export TCF_ECO_METAL2_ADJUSTMENT = 0.5
-export TCF_ECO_METAL3_ADJUSTMENT = 0.35
+# for the first route). With the first route's reserve the ECO's global
+# route overflowed and the router of the antenna round refused its guides
+# (DRT-0352); at 0.5 and 0.35 it still overflowed (GRT-0115), and at 0.4
+# and 0.25 it did not
+export TCF_ECO_METAL2_ADJUSTMENT = 0.4
+export TCF_ECO_METAL3_ADJUSTMENT = 0.25
