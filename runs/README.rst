@@ -72,3 +72,11 @@ the run did not produce.
      - 0
      - 0 (router's checker); kit decks not finished
      - 476,275 final
+   * - r07_grid_fill_clock_eco (a)
+     - GDS and whole sign-off with drc, after the clock ECO
+     - -0.24
+     - -0.95
+     - -0.03
+     - 0
+     - 0 (kit's main and density decks; extra rules not run)
+     - 484,178 final
