@@ -12,7 +12,7 @@ ORFS = env TMPDIR=/tmp QT_QPA_PLATFORM=offscreen $(MAKE) --no-print-directory -f
   DESIGN_CONFIG=$(CURDIR)/flow/$(DESIGN).mk WORK_HOME=$(abspath $(BUILD))/orfs
 OPENROAD = openroad -no_init -exit
 
-.PHONY: all synth floorplan place cts global-route route eco gds final check-clocks check-tm2 test-check-tm2 ir-map ci-flow check-floorplan test-check-floorplan early clean FORCE
+.PHONY: all synth floorplan place cts global-route route eco eco-timing gds final check-clocks check-tm2 test-check-tm2 ir-map ci-flow check-floorplan test-check-floorplan early clean FORCE
 all: ci-flow
 
 # A stage is redone when the content of its inputs changes, never by file date:
@@ -120,6 +120,26 @@ $(OUT)/eco.odb: $(OUT)/routed.odb $(STAMPS)/eco.sum
 	grep -E '^(worst slack|tns|eco:)' $(BUILD)/orfs/logs/ihp-sg13g2/$(DESIGN)/base/5_4_eco.log
 	cp $(ORFS_RESULTS)/eco.odb $@
 
+# a second round on the first round's database, against sign-off's own
+# parasitics of it, one SPEF per corner, with only the touched nets routed
+# again
+ECO_TIMING_INPUTS = $(SETUP) flow/eco.mk flow/eco_timing.mk flow/eco_timing.tcl flow/post_detail_route.tcl
+include flow/eco_timing.mk
+ECO_SPEF = $(abspath $(BUILD))/signoff/eco_parasitics/parasitics
+
+eco-timing: $(OUT)/eco_timing.odb
+
+$(STAMPS)/eco_timing.sum: FORCE
+	$(call stamp,$(ECO_TIMING_INPUTS),openroad -version; signoff --version)
+
+$(OUT)/eco_timing.odb: $(OUT)/eco.odb $(STAMPS)/eco_timing.sum
+	signoff run signoff/$(DESIGN).toml --only parasitics -D layout=eco --out $(BUILD)/signoff/eco_parasitics
+	cp $< $(ORFS_RESULTS)/5_route.odb
+	TCF_ECO_SPEF_SLOW=$(ECO_SPEF)/slow_1p08V_125C.spef TCF_ECO_SPEF_FAST=$(ECO_SPEF)/fast_1p32V_m40C.spef \
+	  $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_5_eco_timing run
+	grep -E '^(worst slack|tns|eco:)' $(BUILD)/orfs/logs/ihp-sg13g2/$(DESIGN)/base/5_5_eco_timing.log
+	cp $(ORFS_RESULTS)/eco_timing.odb $@
+
 # gds: final database and report, seal ring, stream, then metal and front-end fill
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_SCRIPTS = $(KIT_KLAYOUT)/tech/scripts
@@ -132,7 +152,7 @@ gds: $(GDS_DIR)/$(DESIGN).gds
 $(STAMPS)/gds.sum: FORCE
 	$(call stamp,$(GDS_INPUTS),klayout -v)
 
-$(GDS_DIR)/$(DESIGN).gds: $(OUT)/eco.odb $(STAMPS)/gds.sum
+$(GDS_DIR)/$(DESIGN).gds: $(OUT)/eco_timing.odb $(STAMPS)/gds.sum
 	@mkdir -p $(@D) $(ORFS_OBJECTS)
 	cp $< $(ORFS_RESULTS)/5_route.odb
 	$(ORFS) do-finish

@@ -2,10 +2,15 @@ include = ["signoff/tcf_chip.limits.toml", "signoff/tcf_chip.timing.toml"]
 design = "design.json"
 patience = 4
 
+# the layout judged: the final one, or with -D layout=eco the first ECO
+# round's database, whose parasitics the second round reads
+[vars]
+layout = "final"
+
 [files]
 synth = "build/tcf_chip/synth.v"
-odb = "build/tcf_chip/final.odb"
-gds = "build/tcf_chip/final.gds"
+odb = "build/tcf_chip/$layout.odb"
+gds = "build/tcf_chip/$layout.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

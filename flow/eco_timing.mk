@@ -1,0 +1,8 @@
+# second ECO round: repair against sign-off's own parasitics of the first
+# round's database, with only the touched nets routed again. The first
+# round's figures came from the flow's extraction, one set of wire rules for
+# every corner, which read the worst setup path of run r07 a at +0.145 ns
+# where sign-off read -0.243; its clock pins reached 160 ps at the typical
+# corner while their drivers stayed under 0.22 ns at the slow one
+export TCF_ECO_TIMING_SETUP_MARGIN = 0.05
+export TCF_ECO_TIMING_CLOCK_SLEW = 0.2

@@ -1,0 +1,142 @@
+# second ECO round on the database of the first, against sign-off's own
+# parasitics of that database, one SPEF per corner: setup, hold, slew and
+# load are repaired in place, and only the nets whose pins were changed or
+# moved are routed again, so that the rest of the routing stays as
+# sign-off read it
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set ::clock_tree_built 1
+read_sdc $::env(TCF_SDC)
+set_dont_use $::env(DONT_USE_CELLS)
+read_spef -corner slow $::env(TCF_ECO_SPEF_SLOW)
+read_spef -corner fast $::env(TCF_ECO_SPEF_FAST)
+
+# with both corners in one session the forwarded clock's latency mixes them
+# (rec_valid read -0.51 ns of setup, met at every corner alone), so the
+# record ports are judged one corner at a time after this step
+set_false_path -to [get_ports {rec_d[*] rec_valid}]
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+set block [ord::get_db_block]
+
+# what every cell is before the repair: master, place and the nets of its pins
+proc eco_signal_nets { inst } {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getNet] != "NULL" && ![[$iterm getNet] isSpecial] } {
+      lappend nets [[$iterm getNet] getName]
+    }
+  }
+  return $nets
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [eco_signal_nets $inst]]
+}
+
+remove_fillers
+set_global_routing_layer_adjustment Metal2 $::env(TCF_ECO_METAL2_ADJUSTMENT)
+set_global_routing_layer_adjustment Metal3 $::env(TCF_ECO_METAL3_ADJUSTMENT)
+global_route -start_incremental
+
+# clock-pin slew at this round's tighter limit: each buffer that drives a
+# clock pin over it grows one size a round; the trees keep their balance
+set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+for { set round 0 } { $round < 3 } { incr round } {
+  set drivers {}
+  foreach pin [all_registers -clock_pins] {
+    if { [get_property $pin slew_max] <= $::env(TCF_ECO_TIMING_CLOCK_SLEW) } {
+      continue
+    }
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      lappend drivers [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    }
+  }
+  set grown 0
+  foreach inst [lsort -unique $drivers] {
+    set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+    if { $index >= 0 && $index < [llength $sizes] - 1 && ![$inst isDoNotTouch] } {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr { $index + 1 }]]]
+      incr grown
+    }
+  }
+  puts "eco: clock slew round $round, [llength [lsort -unique $drivers]] drivers over, $grown grown"
+  if { $grown == 0 } {
+    break
+  }
+}
+
+# timing first, while every other net still has sign-off's wires; buffer
+# removal is left out, since it crashed in its slew estimate on this design
+repair_timing -setup_margin $::env(TCF_ECO_TIMING_SETUP_MARGIN) -hold_margin $::env(TCF_ECO_HOLD_MARGIN) \
+  -repair_tns 100 -skip_buffer_removal -verbose
+# repair_design cannot run here: it builds its trees from the global routes,
+# and a net that the first round's antenna diodes joined after its global
+# route stops it ("[ERROR RSZ-0074] Failed to build tree from global
+# routes"); the slew and load misses stay open, and the error is printed
+if { [catch { repair_design -slew_margin $::env(TCF_SLEW_MARGIN) -cap_margin $::env(TCF_CAP_MARGIN) -verbose } message] } {
+  puts "eco: repair_design stopped: $message"
+}
+
+# only new and changed cells move in the legalization
+set changed 0
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [lindex [dict get $before $name] 0] == [[$inst getMaster] getName] } {
+    if { [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    incr changed
+  }
+}
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# nets to route again: those of every new, resized or moved cell
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set nets [eco_signal_nets $inst]
+  if { [dict exists $before $name] } {
+    lassign [dict get $before $name] master location old_nets
+    if { $master == [[$inst getMaster] getName] && $location == [$inst getLocation] && $nets == $old_nets } {
+      continue
+    }
+    set nets [concat $nets $old_nets]
+  }
+  foreach net $nets {
+    dict set touched $net 1
+  }
+}
+set removed 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr removed
+  }
+}
+puts "eco: $changed new or resized cells, wires of $removed nets removed"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_timing.rpt
+global_connect
+
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_timing_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/eco_timing_maze.log -verbose 1
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+source $::env(TCF_FLOW)/post_detail_route.tcl
+
+check_antennas
+orfs_write_db $::env(RESULTS_DIR)/eco_timing.odb
