@@ -80,3 +80,11 @@ the run did not produce.
      - 0
      - 0 (kit's main and density decks; extra rules not run)
      - 484,178 final
+   * - r08_eco_on_signoff_parasitics (a)
+     - GDS and whole sign-off after the second ECO round
+     - +0.005
+     - 0
+     - +0.041
+     - 0
+     - 0 (kit's main and density decks; extra rules not run)
+     - 485,040 final
