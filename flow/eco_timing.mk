@@ -6,3 +6,8 @@
 # corner while their drivers stayed under 0.22 ns at the slow one
 export TCF_ECO_TIMING_SETUP_MARGIN = 0.05
 export TCF_ECO_TIMING_CLOCK_SLEW = 0.2
+
+# repair_design stops in this round (RSZ-0074), so the drivers of slew and
+# load misses grow instead; the slew is searched 5% below the library's
+# 2.507 ns at the slow corner, since run r08 a left pins 0.3 ps over it
+export TCF_ECO_TIMING_SLEW_SEARCH = 2.38

@@ -76,9 +76,65 @@ repair_timing -setup_margin $::env(TCF_ECO_TIMING_SETUP_MARGIN) -hold_margin $::
 # repair_design cannot run here: it builds its trees from the global routes,
 # and a net that the first round's antenna diodes joined after its global
 # route stops it ("[ERROR RSZ-0074] Failed to build tree from global
-# routes"); the slew and load misses stay open, and the error is printed
+# routes"); the error is printed
 if { [catch { repair_design -slew_margin $::env(TCF_SLEW_MARGIN) -cap_margin $::env(TCF_CAP_MARGIN) -verbose } message] } {
   puts "eco: repair_design stopped: $message"
+}
+
+# so the drivers of pins over their slew or load limit grow instead, one
+# size a round, the slew limit searched 5% below the library's; the pads'
+# pins carry the board load and are left to sign-off's macro_pin entries
+proc eco_violator_pins { } {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set names {}
+  foreach line [split $text "\n"] {
+    if { [regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name] && ![string match u_pad_* $name] } {
+      lappend names $name
+    }
+  }
+  return [lsort -unique $names]
+}
+
+proc eco_larger { master } {
+  if { ![regexp {^(sg13g2_.*)_([0-9]+)$} [$master getName] -> base size] } {
+    return "NULL"
+  }
+  foreach next [list [expr { $size * 2 }] [expr { $size + 1 }]] {
+    set larger [[ord::get_db] findMaster ${base}_$next]
+    if { $larger != "NULL" } {
+      return $larger
+    }
+  }
+  return "NULL"
+}
+
+set_max_transition $::env(TCF_ECO_TIMING_SLEW_SEARCH) [current_design]
+for { set round 0 } { $round < 3 } { incr round } {
+  set drivers {}
+  set names [eco_violator_pins]
+  foreach name $names {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if { [llength $pin] != 1 } {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      lappend drivers [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    }
+  }
+  set grown 0
+  foreach inst [lsort -unique $drivers] {
+    set larger [eco_larger [$inst getMaster]]
+    if { $larger != "NULL" && ![$inst isDoNotTouch] && ![[$inst getMaster] isBlock] } {
+      $inst swapMaster $larger
+      incr grown
+    }
+  }
+  puts "eco: electrical round $round, [llength $names] pins over, $grown drivers grown"
+  if { $grown == 0 } {
+    break
+  }
 }
 
 # only new and changed cells move in the legalization
