@@ -88,3 +88,11 @@ the run did not produce.
      - 0
      - 0 (kit's main and density decks; extra rules not run)
      - 485,040 final
+   * - r09_eco_driver_sizing (a)
+     - GDS and whole sign-off after driver sizing in the second ECO round
+     - +0.008
+     - 0
+     - +0.044
+     - 0
+     - 0 (kit's main and density decks; extra rules not run)
+     - 485,083 final

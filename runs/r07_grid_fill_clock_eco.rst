@@ -19,8 +19,8 @@ What the r06 GDS broke
 ----------------------
 
 A drc run of its own on the r06 b GDS (``signoff run --only drc``, with the
-kit's extra rules as the tool runs them by default) gave, in the tool's
-marker files:
+kit's extra rules as the tool runs them by default) ended ``FAIL  drc  3 of
+9 items passed, 10726 s`` and gave, in the tool's marker files:
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +29,8 @@ marker files:
      - Markers
      - Where
    * - main, back end
-     - TV2.a 170, TV2.b 462, TM1.b 2
+     - TV2.a 90, TV2.b 453, TM1.b 2 (the tool's counts; its marker file
+       holds 170 and 462 TV2 markers)
      - the north supply pads' straps, where their TopVia2 arrays landed on
        the grid's own vias at the ring (x 2,388 and 3,839 um, y 951 to
        970 um), and a TopMetal1 strap 1.08 um from a grid strap of its net
@@ -46,10 +47,10 @@ marker files:
    * - extra, latch-up LU.a, LU.d, LU.d1
      - none
      -
-   * - extra, front end, and latch-up LU.c
-     - not ended
-     - both decks run flat on one thread; neither had ended after 95
-       minutes, when this record was written
+   * - extra, front end, and latch-up LU.c and LU.c1
+     - none
+     - both decks run flat on one thread; they ended after 2 h 56 min and
+       2 h 27 min, and the drc run after 10,726 s
 
 The routing group's 'tool:' row was run again under signoff 1.6d: it still
 counts the 61 signal pads' port pins on their bond pads (TopMetal2) as
@@ -182,7 +183,7 @@ signoff 1.6d; run r wrote runs/signoff.csv.
      - 14, worst 250.6 ps
      - 9, worst 160.3 ps
    * - drc group
-     - not ended
+     - not ended in the whole run
      - pass (main and density decks)
    * - Power, core and banks (mW)
      - 25.26
@@ -299,5 +300,6 @@ Still open
   clock pins over 150 ps at the typical corner (their drivers were under
   the ECO's 0.22 ns at the slow corner).
 - The routing 'tool:' row (the pads' port pins on TopMetal2).
-- The kit's extra DRC rules: not run in sign-off (see above).
+- The kit's extra DRC rules: not run in sign-off, since with them the drc
+  group takes about three hours; not run on this GDS.
 - The logic band is not spread one slice per channel.

@@ -23,8 +23,8 @@ reason = "scan flops are swapped in after floorplan and the five chains are stit
 
 # The kit's extra rules are left out, as at a release of over 10,000 cells:
 # two of their six decks (the front-end and latch-up rules) run flat on one
-# thread, and on this die neither had ended after 95 minutes in a drc run of
-# its own on the r06 GDS; the four that ended are recorded with their
-# markers in runs/r07
+# thread, and with them a drc run of its own on the r06 GDS took 10,726 s,
+# where the main and density decks take about 13 minutes; its markers are
+# recorded in runs/r07
 [decks]
 extra_rules = false

@@ -2,9 +2,9 @@
 
 Baluster-TCF is a 16-channel timing-capture chip for a benchtop logic analyzer, in IHP SG13G2. It samples each channel at 200 MS/s on a 100 MHz source-synchronous bus, removes each channel's calibrated skew, flags pulses narrower than the programmed sample period, and stores a 64-bit record for every 5 ns instant at which some channel changes. Records wait in a 2,048-entry buffer of eight 256x64 SRAM banks and leave on an 8-bit source-synchronous bus; an SPI port reaches the registers and starts the memory BIST. The core runs at 133 MHz. The chip is one flat level, `tcf_chip`: 79 pads, the core `tcf_core` and the eight banks.
 
-![tcf_chip routed](runs/r08_eco_on_signoff_parasitics.png)
+![tcf_chip routed](runs/r09_eco_driver_sizing.png)
 
-The design is **not signed off**. It has been taken through routing, two ECO rounds, GDS with seal ring and fill, and the whole `signoff run` in every mode, `drc` included. Setup, hold, recovery and removal are met in every mode at every corner. Run r08 a ended SIGNOFF FAIL on two items of bookkeeping: the pending row of `slack`, under which nothing failed any more, and `record`, whose figures had moved; with the row removed, the whole run with `--record` (run r08 r) wrote runs/signoff.csv and ended SIGNOFF OPEN: 26 groups pass, and `electrical`, `clocks` and `routing` are open, every miss on the pending list. RTL freeze is declared below. The figures come from commit "Second ECO round on the sign-off's own parasitics, touched nets routed again" (run r08 a).
+The design is **not signed off**. It has been taken through routing, two ECO rounds, GDS with seal ring and fill, and the whole `signoff run` in every mode, `drc` included. Setup, hold, recovery and removal are met in every mode at every corner. The last whole run (r09 a) ended `SIGNOFF OPEN tcf_chip (not signed off): 27 passed; open: routing, clocks, electrical`, every miss on the pending list. RTL freeze is declared below. The figures come from commit "Second ECO round grows the drivers of slew and load misses" (run r09 a).
 
 ## Targets and results
 
@@ -12,37 +12,37 @@ Figures come from the run named in the last column; runs/ holds each record.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bench on RTL, 12 runs | all pass | 12 of 12 pass | r08 a, signoff `bench` |
-| Bench on the synthesized and final netlists | all pass | 24 of 24 pass | r08 a, signoff `gatesim` |
+| Bench on RTL, 12 runs | all pass | 12 of 12 pass | r09 a, signoff `bench` |
+| Bench on the synthesized and final netlists | all pass | 24 of 24 pass | r09 a, signoff `gatesim` |
 | Sample words accepted | 100% | 100.0% | `+test=virus` |
 | Drain clocks per record | at most 8 | 8.000 | `+test=virus` |
 | Records per word, virus load | at least 2 | 2.000 | `+test=virus` |
 | Line and branch coverage | 90% | 99.6% lines, 99.5% branches | signoff `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | signoff `mutants` |
-| Planned size | 29,000 cells (estimate) | 14,098 cells | r08 a, signoff `size` |
+| Planned size | 29,000 cells (estimate) | 14,098 cells | r09 a, signoff `size` |
 | Utilization at placement | 52% | 52.9% | frozen RTL, floorplan check |
-| Setup, slow corner, func and bist | 0 ns | +0.005 ns | r08 a, signoff `slack` |
-| Setup, shift | 0 ns | met | r08 a |
-| Hold, slow and fast corners, every mode | 0 ns | +0.041 ns at the fast corner, +0.125 ns at the slow | r08 a, signoff `slack` |
-| Recovery and removal | 0 ns | met (recovery +2.717 ns at the slow corner) | r08 a |
-| Clock skew per domain | 0.6 ns | core_clk 0.527 ns at slow, samp_clk 0.420, spi_sclk 0.284 | r08 a, `make check-clocks` |
-| Insertion delay from the pad | 3.5 ns | 3.140 ns | r08 a, `make check-clocks` |
-| Clock-pin slew at the typical corner | 150 ps | 153.9 ps on 2 of 4,025 pins (open) | r08 a, signoff `clocks` |
-| Static IR drop per rail at the virus power | 1.6% | 0.127% VDD, 0.142% VSS at 28.29 mW in the core and banks | r08 a, signoff `ir` |
-| Static IR drop at the higher of the two heavy workloads | 1.6% | 0.256% VDD, 0.298% VSS at 39.60 mW (`virus_data`) | r08 a, `make ir-map` |
-| TopMetal2 spacing (TM2.bR) | none under 5 um | none | r08 a, `make check-tm2` |
-| LVS | clean | 26 of 26 | r08 a, signoff `lvs` |
-| DRC, the kit's main and density decks | clean | clean (935 Pad.fR markers where a bond pad meets its I/O cell, which the tool notes and does not count) | r08 a, signoff `drc` |
-| DRC, the kit's extra rules | clean | not run in sign-off (`extra_rules = false`, as at a release over 10,000 cells); on the r06 GDS: Slt.c 9 on the pad straps (since laid as fingers of at most 25 um, not checked again), LU.a, LU.d and LU.d1 clean, the front-end and LU.c decks not ended after more than two and a half hours | r06, `signoff run --only drc` (open) |
-| Router's checker, opens, shorts | none | none | r08 a, signoff `routing` |
-| Scan chains, shift, capture and four-state on the final netlist | pass | shift 25 of 25, capture 16 of 16, capture with reset 32 of 32, four-state 11 of 11 | r08 a, `make scan-final` |
-| Memory BIST on the final netlist | passes every bank | passes (`+test=bist` in gatesim) | r08 a |
+| Setup, slow corner, func and bist | 0 ns | +0.008 ns | r09 a, signoff `slack` |
+| Setup, shift | 0 ns | met | r09 a |
+| Hold, slow and fast corners, every mode | 0 ns | +0.044 ns at the fast corner, +0.125 ns at the slow | r09 a, signoff `slack` |
+| Recovery and removal | 0 ns | met (recovery +2.686 ns at the slow corner) | r09 a |
+| Clock skew per domain | 0.6 ns | core_clk 0.533 ns at slow, samp_clk 0.420, spi_sclk 0.284 | r09 a, `make check-clocks` |
+| Insertion delay from the pad | 3.5 ns | 3.146 ns | r09 a, `make check-clocks` |
+| Clock-pin slew at the typical corner | 150 ps | 153.6 ps on 2 of 4,025 pins (open) | r09 a, signoff `clocks` |
+| Static IR drop per rail at the virus power | 1.6% | 0.127% VDD, 0.142% VSS at 28.29 mW in the core and banks | r09 a, signoff `ir` |
+| Static IR drop at the higher of the two heavy workloads | 1.6% | 0.256% VDD, 0.298% VSS at 39.58 mW (`virus_data`) | r09 a, `make ir-map` |
+| TopMetal2 spacing (TM2.bR) | none under 5 um | none | r09 a, `make check-tm2` |
+| LVS | clean | 26 of 26 | r09 a, signoff `lvs` |
+| DRC, the kit's main and density decks | clean | clean (935 Pad.fR markers where a bond pad meets its I/O cell, which the tool notes and does not count) | r09 a, signoff `drc` |
+| DRC, the kit's extra rules | clean | not run in sign-off (`extra_rules = false`, as at a release over 10,000 cells); on the r06 GDS (a drc run of 10,726 s with them): Slt.c 9 on the pad straps (since laid as fingers of at most 25 um, not checked again), every other extra rule clean | r06, `signoff run --only drc` (open) |
+| Router's checker, opens, shorts | none | none | r09 a, signoff `routing` |
+| Scan chains, shift, capture and four-state on the final netlist | pass | shift 25 of 25, capture 16 of 16, capture with reset 32 of 32, four-state 11 of 11 | r09 a, `make scan-final` |
+| Memory BIST on the final netlist | passes every bank | passes (`+test=bist` in gatesim) | r09 a |
 
 ## What is closed and what is open
 
-Closed: the specification (doc/), the reference model and the self-checking top-level testbench (tb/), the RTL of every unit of the architecture (frozen, see below), the constraints of the modes `func`, `shift` and `bist` (constraints/), the flow from synthesis through scan, the clock trees, global and detailed routing, two ECO rounds and the GDS with seal ring and fill, the floorplan and scan check, the clock skew and insertion check, the TopMetal2 spacing check, the IR maps at both heavy workloads, the scan simulations of the final netlist, and the Murphi models of the FIFO reset handshake and the record buffer pipeline (model/). The whole `signoff run` has completed on the routed GDS in every mode, `drc` included (r07 a, r08 a), and setup, hold, recovery and removal are closed (r08 a).
+Closed: the specification (doc/), the reference model and the self-checking top-level testbench (tb/), the RTL of every unit of the architecture (frozen, see below), the constraints of the modes `func`, `shift` and `bist` (constraints/), the flow from synthesis through scan, the clock trees, global and detailed routing, two ECO rounds and the GDS with seal ring and fill, the floorplan and scan check, the clock skew and insertion check, the TopMetal2 spacing check, the IR maps at both heavy workloads, the scan simulations of the final netlist, and the Murphi models of the FIFO reset handshake and the record buffer pipeline (model/). The whole `signoff run` has completed on the routed GDS in every mode, `drc` included (r07 a, r08 a, r09 a), and setup, hold, recovery and removal are closed (r08 a, r09 a).
 
-Open, each with its figure in signoff/pending: 6 slew and 9 load misses at the slow corner, which the second ECO round cannot repair (its `repair_design` stops on a net with a stale global route, RSZ-0074), clock-pin slew on 2 pins at the typical corner (153.9 ps), and utilization and SRAM channel density on the final layout against the placement targets. The kit's extra DRC rules are left out of sign-off, since two of their decks had not ended after more than two and a half hours on this die; this is open too. The sign-off counts the pads' own TopMetal2 pins onto their bond pads, which are the ports' pins, as signal routing above Metal5; that row starts with 'tool:' (tried again under signoff 1.6d), and the router's layer range of Metal2 to Metal5, which the floorplan check holds, stands in for it. The logic band is not yet spread one slice per channel as the plan lays it out. Four mutants survive (see runs/r06_first_full_pass.rst).
+Open, each with its figure in signoff/pending: 2 slew pins at the slow corner behind an `o21ai_1` that the kit has in no larger size, clock-pin slew on 2 pins at the typical corner (153.6 ps), and utilization and SRAM channel density on the final layout against the placement targets. The kit's extra DRC rules are left out of sign-off, since with them the drc group took 10,726 s on this die (r06 GDS, where only Slt.c on the pad straps failed); they have not been run on the final GDS, and this is open too. The sign-off counts the pads' own TopMetal2 pins onto their bond pads, which are the ports' pins, as signal routing above Metal5; that row starts with 'tool:' (tried again under signoff 1.6d), and the router's layer range of Metal2 to Metal5, which the floorplan check holds, stands in for it. The logic band is not yet spread one slice per channel as the plan lays it out. Four mutants survive (see runs/r06_first_full_pass.rst).
 
 ## RTL freeze
 
