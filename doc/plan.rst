@@ -11,8 +11,12 @@ to the acquisition FPGA. An SPI port reaches the registers and starts the
 memory BIST. Four parts serve the 64 channels of one instrument.
 
 The chip is implemented flat as one level, ``tcf_chip``, which holds the
-79-pad ring and the core module ``tcf_core``. The design is planned at about
-29,000 standard cells and eight SRAM macros. What is seen at the pads and
+79-pad ring and the core module ``tcf_core``. Its planned size is about
+15,000 standard cells and eight SRAM macros. The first estimate of 29,000
+cells was corrected after the first synthesis (run r01), which gave about
+14,000 logic cells at ``DESKEW_DEPTH`` 48, the top of its accepted range. The
+cell ceiling of 30,000 is twice the corrected size, since synthesis settings
+alone move the count by half. What is seen at the pads and
 registers is specified in :doc:`interface`, :doc:`registers` and
 :doc:`pinout`.
 

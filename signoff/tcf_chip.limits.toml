@@ -1,8 +1,10 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size 29,000 cells; the ceiling is twice that, since synthesis settings alone move the count by half
-cells = 58000
+# planned size corrected after the first synthesis to about 15,000 cells at the
+# largest deskew depth; the ceiling is twice that, since synthesis settings alone
+# move the count by half
+cells = 30000
 
 [limits]
 # 2% per rail at 1.25 times the power-virus power; static drop is linear in current, so 1.6% at the virus power
@@ -114,3 +116,10 @@ max = 8.0
 [[goal]]
 figure = "bench_records_per_word"
 min = 2.0
+
+# outline fixed at RTL freeze from 52% utilization: die 4,435.00 by 1,319.22 um
+
+[[goal]]
+figure = "die_area_um2"
+min = 5850000.0
+max = 5851500.0

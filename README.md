@@ -19,7 +19,8 @@ Figures come from the run named in the last column; runs/ holds each record.
 | Records per word, virus load | at least 2 | 2.000 | `+test=virus` |
 | Line and branch coverage | 90% | 99.6% lines, 99.5% branches | signoff `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | signoff `mutants` |
-| Planned size | 29,000 cells (estimate) | 14,098 cells | r09 a, signoff `size` |
+| Planned size | about 15,000 cells, corrected after the first synthesis (r01) from an estimate of 29,000; ceiling 30,000 | 14,098 cells | r09 a, signoff `size` |
+| Die area, outline fixed at RTL freeze | 4,435.00 x 1,319.22 um (5,850,741 um2) | 5,850,741 um2 | r09 a, signoff `size` |
 | Utilization at placement | 52% | 52.9% | frozen RTL, floorplan check |
 | Setup, slow corner, func and bist | 0 ns | +0.008 ns | r09 a, signoff `slack` |
 | Setup, shift | 0 ns | met | r09 a |
