@@ -200,6 +200,8 @@ test-check-tm2:
 	  echo "FAIL tests/cases/tm2_ring_strap.py was accepted"; exit 1; fi
 	@echo "PASS tests/cases/tm2_ring_strap.py was rejected"
 
+include flow/check_top_layer.mk
+
 # ir maps of the grid, fed at the supply pads, at both heavy workloads with the
 # activity of their bench runs on the database's own netlist; the limit of the
 # limits file holds at the workload of higher power
@@ -264,7 +266,8 @@ early: $(OUT)/placed.odb
 # the whole sign-off on the final layout, then the project's own checks; a
 # miss of either stands in signoff/pending with its figure
 SIGNOFF_OUT = $(BUILD)/signoff/$(DESIGN)
-OWN_CHECKS = scan-final check-clocks check-tm2 test-check-tm2 check-floorplan-final ir-map test-ir-map
+OWN_CHECKS = scan-final check-clocks check-tm2 test-check-tm2 check-floorplan-final ir-map test-ir-map \
+  check-top-layer test-check-top-layer
 
 .PHONY: signoff signoff-run scan-final handoff check-floorplan-final
 signoff: final
