@@ -245,9 +245,16 @@ CHECK_FLOORPLAN = $(OPENROAD) flow/check_floorplan.tcl
 check-floorplan: $(OUT)/placed.odb
 	TCF_PLACED=$< TCF_SETTINGS="$(PLAN)" $(CHECK_FLOORPLAN) 2>&1 | tee $(OUT)/check_floorplan.log
 
-# the same targets on the final layout, fill cells left out of the utilization
+# the final layout's limits, fill cells left out of the utilization, and the
+# crowded channel that they must reject
 check-floorplan-final: $(OUT)/final.odb
-	TCF_PLACED=$< TCF_SETTINGS="$(PLAN)" $(CHECK_FLOORPLAN) 2>&1 | tee $(OUT)/check_floorplan_final.log
+	TCF_STAGE=final TCF_PLACED=$< TCF_SETTINGS="$(PLAN)" $(CHECK_FLOORPLAN) 2>&1 | tee $(OUT)/check_floorplan_final.log
+	@if TCF_STAGE=final TCF_CASE=tests/cases/floorplan_final_crowded.tcl TCF_PLACED=$< TCF_SETTINGS="$(PLAN)" \
+	  $(CHECK_FLOORPLAN) > $(OUT)/floorplan_final_crowded.log 2>&1; then \
+	  echo "FAIL tests/cases/floorplan_final_crowded.tcl was accepted"; exit 1; fi
+	@grep -q '^MISS channel-density' $(OUT)/floorplan_final_crowded.log && grep -q '^MISS utilization' $(OUT)/floorplan_final_crowded.log || \
+	  { tail -5 $(OUT)/floorplan_final_crowded.log; echo "FAIL tests/cases/floorplan_final_crowded.tcl did not reach the limits"; exit 1; }
+	@grep '^MISS' $(OUT)/floorplan_final_crowded.log; echo "PASS tests/cases/floorplan_final_crowded.tcl was rejected"
 
 # each case holds one wrong setting, which the floorplan check must reject
 test-check-floorplan: $(OUT)/placed.odb
@@ -319,6 +326,8 @@ timing: $(TIMING_ODB)
 	done; done; wait
 	@grep -H '^worst slack' $(OUT)/timing_$(TIMING_NAME)_*.rpt
 
+include flow/band.mk
+
 # layout pictures for the run records: cells, macros, pads and top-metal grid
 .PHONY: picture
 PICTURE_ODB ?= $(OUT)/placed.odb
@@ -367,3 +376,4 @@ ci:
 
 clean:
 	rm -rf $(BUILD)/orfs $(OUT) $(STAMPS)
+

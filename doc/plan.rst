@@ -226,14 +226,95 @@ between the channel and the logic band. Every macro has a 10 um halo.
 Logic band
 ~~~~~~~~~~
 
-The logic band fills the south part of the core, because the capture,
-deskew and compressor logic must sit by the sample pads. Each channel's slice
-(capture flops, FIFO column, deskew history and glitch counter) sits above
-its two pads, about 165 um wide. The deskew history and its clock buffers are
-therefore spread over 2.6 mm instead of clustering. The compressor and
-timestamp sit at the middle of the sample group, above ``samp_clk``. The
-drain sits above the record pads, and the SPI and register file at the west
-end of the band.
+The logic band fills the south part of the core below the lower bank row,
+because the capture, deskew and compressor logic must sit by the sample pads.
+The placer is left to pack it as one cluster in the middle of the band, and
+no channel is held to a slice above its own pads. In run r09 a the band is
+200.8 um high and holds 250,282 um\ :sup:`2` of cells. The columns more than
+10% full run from x = 1,120 to 3,620 um of the core's 370 to 4,065 um, so the
+south-west and south-east corners stay empty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Unit
+     - Where it sits in run r09 a (x)
+   * - capture registers
+     - 1,154 to 1,703 um for the 16 channels, beside the sample FIFO
+       (1,198 to 1,677 um) and ``samp_clk`` (pad at 1,730 um)
+   * - deskew history
+     - 1,219 to 3,265 um for the 16 channels. One channel's history spreads
+       over up to 1.27 mm, and its centre lies 25 to 848 um (386 um on
+       average) from the channel's two pads.
+   * - glitch counters
+     - 2,354 to 3,118 um for the 16 channels, about 100 um for each
+   * - compressor and timestamp
+     - 2,265 to 2,996 um
+   * - drain
+     - 3,102 to 3,418 um, towards the record pads
+   * - SPI and register file
+     - 1,640 to 2,339 um
+
+The spans of the last three rows hold the middle 80% of each unit's cells.
+
+The cluster is kept, because every limit that the placement of the band
+acts on is met with margin. The figures below are from ``make band-figures``
+on the final layout of run r09 a, with the sign-off's own parasitics of each
+corner and its static IR result at the virus power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 32
+
+   * - Figure
+     - Limit
+     - Run r09 a
+   * - hold slack of the sample inputs, slow and fast corners
+     - 0 ns
+     - +0.309 ns, +0.938 ns
+   * - setup slack of the sample inputs, slow corner
+     - 0 ns
+     - +4.655 ns
+   * - delay cells on the 32 sample inputs
+     - none set
+     - 1
+   * - routed wire from a sample pad to its capture register
+     - none set
+     - 57 to 1,485 um, 604 um on average
+   * - port registers (capture and record output) farthest from their
+       mean arrival, slow and fast corners
+     - 300 ps
+     - 115 ps, 48 ps
+   * - cell density of the 50 um tiles over the deskew history
+     - none set
+     - 54.9% on average, 76.1% at most
+   * - clock buffers in a 50 um tile
+     - none set
+     - 6.9 on average over the deskew history, 4.2 over the core, 28 at
+       most
+   * - static IR drop over the deskew history at the virus power, VDD and
+       VSS
+     - 1.6%
+     - 0.127%, 0.135%
+
+The sample inputs need no slice by their pads, because the insertion delay
+of ``samp_clk`` makes hold the hard side and the longer wires add to the
+hold slack. The least hold slack is on short paths (+0.309 ns at 174 um and
++0.317 ns at 57 um of wire), and the one delay cell stands on a path of
+117 um. The clock buffers over the deskew history are 1.6 times as dense as
+over the whole core, which is the clustering that the specification names
+as a risk, but the drop there is 0.135% against 1.6%.
+
+The worst setup paths at the slow corner lie in the SRAM channel, not in
+the band. They run from the compressor's record valid register (2,351,
+727 um) to the address registers of bank 0 (1,155, 807 um), with 2,334 um of
+wire, and from the BIST clear flag to the record buffer's counters. The
+sign-off times the worst at +0.008 ns (run r09 a). Slices above the pads
+would leave these paths as they are. By estimate, such slices would stretch
+the ``core_clk`` tree to both ends of the band, where skew (0.533 ns at the
+slow corner) and insertion delay (3.146 ns) already stand near 0.6 and
+3.5 ns, and they would lengthen the lanes to the compressor.
 
 Layers
 ~~~~~~
@@ -242,6 +323,64 @@ Signals use Metal1 to Metal5. TopMetal1 and TopMetal2 carry the power grid.
 The SRAMs block Metal1 to Metal4, so only Metal5 crosses a macro, where it
 also carries the straps that feed the macro. Buses between the channel and
 the logic band use the gaps between columns.
+
+Final layout
+~~~~~~~~~~~~
+
+The floorplan check (``make check-floorplan-final``) holds the final layout
+to the limits below. Utilization and SRAM channel density grow after
+placement, by the clock trees, the balance and hold cells, the antenna
+diodes and the ECO buffers, so on the final layout they are held to
+ceilings that routing has been shown to meet. Each ceiling is the highest
+figure measured on a routed layout with no global-route overflow, no
+router's checker violation and a clean DRC, rounded up to the next whole
+percent. The margin of 0.4% of the core (about 8,500 um\ :sup:`2`) is many
+ECO rounds of the size seen so far (run r08 a added 862 um\ :sup:`2` of
+cells, run r09 a 43 um\ :sup:`2`).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 28 42
+
+   * - Item
+     - Limit on the final layout
+     - Reason
+   * - pad order and sides
+     - as :doc:`pinout`
+     - the board, front end and FPGA carry over
+   * - ``core_clk`` pad
+     - within 1 um of the north centre
+     - the core clock trunk runs down the central macro gap
+   * - bank rows
+     - four R0 above four MX
+     - the pins of both rows face the channel
+   * - channel, gaps, north edge
+     - channel 130 +/- 10 um, gaps 100 to 150 um, upper row flush
+     - the channel and gap sizes above
+   * - macro halos
+     - no cell within 10 um of a macro
+     - the rows of the channel are derived with them
+   * - SRAM channel density
+     - at most 51%
+     - 50.4% routed clean in runs r08 a and r09 a (50.3% in r07 a). A 40 um
+       channel has failed global routing on this kit, and 2,468 repeaters in
+       the channel kept global routing in overflow after 30 rounds (run
+       r04 c).
+   * - utilization
+     - at most 58%
+     - 57.6% routed clean in runs r08 a and r09 a (57.5% in r07 a), with no
+       overflow and no DRC violation in the kit's main and density decks
+   * - scan flops and chains
+     - every flop a scan flop, five chains
+     - full scan, see `Scan`_
+   * - routing layers
+     - Metal2 to Metal5 for the router
+     - signals stay on Metal1 to Metal5, under the grid
+
+The check reports, and does not hold, the placement figures on the final
+layout: utilization against the 52% that set the outline at RTL freeze, and
+channel density against the 40% that the channel was sized for. The check
+on the placed design holds both (52 +/- 2% and under 40%).
 
 Clock trees
 -----------

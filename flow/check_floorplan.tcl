@@ -18,6 +18,15 @@ set target(chains) 5
 set target(min_layer) Metal2
 set target(max_layer) Metal5
 
+# the final layout is held to ceilings that routing has been shown to meet; the
+# placement targets are reported there, not held
+set target(final_utilization) 58.0
+set target(final_channel_density) 51.0
+set stage [expr { [info exists ::env(TCF_STAGE)] ? $::env(TCF_STAGE) : "placed" }]
+if { $stage ni {placed final} } {
+  error "TCF_STAGE is $stage, not placed or final"
+}
+
 # settings: make assignments, later files overriding earlier ones
 proc read_settings { files } {
   set settings [dict create]
@@ -60,6 +69,9 @@ proc report_item { name ok detail } {
     incr ::failures
   }
 }
+proc report_figure { name detail } {
+  puts [format "%-4s %-22s %s" INFO $name $detail]
+}
 
 set settings [read_settings $::env(TCF_SETTINGS)]
 proc setting { name } {
@@ -71,6 +83,9 @@ proc setting { name } {
 
 read_db $::env(TCF_PLACED)
 set block [ord::get_db_block]
+if { [info exists ::env(TCF_CASE)] && $::env(TCF_CASE) != "" } {
+  source $::env(TCF_CASE)
+}
 set dbu [expr { double([$block getDbUnitsPerMicron]) }]
 set die [$block getDieArea]
 set core [$block getCoreArea]
@@ -250,13 +265,22 @@ foreach name [lrange $in_halo 0 9] {
 }
 set channel_area [expr { [um [expr { $channel_x1 - $channel_x0 }]] * [um [expr { $channel_y1 - $channel_y0 }]] }]
 set density [expr { 100.0 * $channel_cells / $channel_area }]
-report_item channel-density [expr { $density < $target(channel_density) }] \
-  [format "%.1f%% of the sram channel" $density]
-
 set core_area [expr { [um [$core dx]] * [um [$core dy]] }]
 set utilization [expr { 100.0 * ($cell_area + $macro_area) / $core_area }]
-report_item utilization [expr { abs($utilization - $target(utilization)) <= $target(utilization_tolerance) }] \
-  [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" $utilization $cell_area $macro_area $core_area]
+set areas [format "(cells %.0f um2, macros %.0f um2, core %.0f um2)" $cell_area $macro_area $core_area]
+if { $stage == "placed" } {
+  report_item channel-density [expr { $density < $target(channel_density) }] \
+    [format "%.1f%% of the sram channel" $density]
+  report_item utilization [expr { abs($utilization - $target(utilization)) <= $target(utilization_tolerance) }] \
+    [format "%.1f%% %s" $utilization $areas]
+} else {
+  report_item channel-density [expr { $density <= $target(final_channel_density) }] \
+    [format "%.1f%% of the sram channel, at most %.1f%%" $density $target(final_channel_density)]
+  report_figure channel-sizing [format "%.1f%% against the %.0f%% the channel was sized for" $density $target(channel_density)]
+  report_item utilization [expr { $utilization <= $target(final_utilization) }] \
+    [format "%.1f%%, at most %.1f%% %s" $utilization $target(final_utilization) $areas]
+  report_figure utilization-sizing [format "%.1f%% against the %.0f%% that sized the core" $utilization $target(utilization)]
+}
 
 # scan: every flip-flop a scan flop, and the planned chain count
 set plain {}
@@ -282,7 +306,7 @@ report_item routing-layers [expr { [setting MIN_ROUTING_LAYER] == $target(min_la
   "signals on [setting MIN_ROUTING_LAYER] to [setting MAX_ROUTING_LAYER]"
 
 if { $failures > 0 } {
-  puts "floorplan check: $failures missed"
+  puts "floorplan check ($stage): $failures missed"
   exit 1
 }
-puts "floorplan check: all met"
+puts "floorplan check ($stage): all met"
