@@ -377,3 +377,5 @@ ci:
 clean:
 	rm -rf $(BUILD)/orfs $(OUT) $(STAMPS)
 
+
+include flow/integration.mk

@@ -4,35 +4,105 @@ Integration
 Four Baluster-TCF parts serve the 64 channels of one instrument. They sit
 behind the comparator front end, which drives each part's sample bus and
 ``samp_clk``, and ahead of the acquisition FPGA, which receives each part's
-record bus. The parts sit on one SPI bus. The port timing and behaviour
-referred to below are specified in :doc:`interface`.
+record bus. The parts share one SPI bus. The behaviour at the pads is
+specified in :doc:`interface`, the registers in :doc:`registers` and the pad
+of every signal in :doc:`pinout`.
 
-SPI bus
--------
+The figures below are from the final layout of run r09 a, and `Figures`_
+says how they are made. Times are at the pins, with a 0.5 ns transition on
+every input and the board loads of the constraints. The setup and hold that
+an input needs, and the earliest and latest change of an output, include
+the 5% OCV derates and the removal of common clock path pessimism, but no
+clock uncertainty, which belongs to the board as its allowance for clock
+jitter. The slacks are against the budgets of the constraints as written,
+uncertainty included, and agree with the sign-off's own port slacks of run
+r09 a.
 
-``spi_sclk``, ``spi_mosi`` and ``spi_miso`` are common to the four parts,
-and each part has its own ``spi_cs_n``. Only one part is selected in a frame.
-``spi_miso`` uses a three-state pad (``sg13g2_IOPadTriOut16mA``) that is
-driven only while the part's ``spi_cs_n`` is low, so the deselected parts
-release the line. While no part is selected the line floats, so the board
-should give it a weak pull resistor. With two parts selected at once, a read
-makes their MISO drivers fight.
+Sample bus
+----------
 
-The master samples ``spi_miso`` on the rising edge, as in standard mode 0.
-The chip launches each bit on the rising edge before and has half the
-period for it, which leaves the other half for the board and the master's
-setup. The master raises ``spi_cs_n`` after the 32nd rising edge while
-``spi_sclk`` is low, and keeps it high for at least one ``spi_sclk`` period
-between frames.
+The front end launches word k on rising edge k of ``samp_clk`` and holds it
+at the pins from 4.5 ns after edge k until 1.5 ns after edge k + 1, which
+the constraints give as an input delay of 4.5 ns max and 1.5 ns min. The
+chip captures the word on edge k + 1 in the registers beside the pads. The
+table gives the window that the chip needs around the ``samp_clk`` edge at
+its pin, and the part of the budget that is left. Each figure is the worst
+of the 32 bits.
+
+.. list-table:: Sample bus at the pins, run r09 a (ns)
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - Setup needed before the edge
+     - Hold needed after the edge
+     - Slack against 4.5 ns max
+     - Slack against 1.5 ns min
+   * - slow
+     - 0.529 (``samp_d[14]``)
+     - 1.128 (``samp_d[15]``)
+     - 4.671
+     - 0.322
+   * - typical
+     - 0.455 (``samp_d[14]``)
+     - 0.728 (``samp_d[18]``)
+     - 4.745
+     - 0.722
+   * - fast
+     - 0.395 (``samp_d[14]``)
+     - 0.504 (``samp_d[18]``)
+     - 4.805
+     - 0.946
+
+The chip needs 1.66 ns of the 7.0 ns for which the bus holds each word. The
+hold side is the narrow one. Skew on the board comes out of these slacks
+one for one: at the slow corner ``samp_clk`` may reach its pin at most
+0.32 ns later than the data lines and at most 4.67 ns earlier.
 
 Record bus
 ----------
 
 Each part has its own record bus of ``rec_d[7:0]``, ``rec_valid`` and
-``rec_clk``, with output pads for 10 pF. The FPGA samples ``rec_d`` and
-``rec_valid`` on the rising edge of ``rec_clk`` that follows the edge that
-launched them. The board must keep the skew between ``rec_clk`` and the data
-lines small against the output budget.
+``rec_clk``, with ``sg13g2_IOPadOut30mA`` output pads. The constraints load
+each of these pins with 10 pF and give the FPGA 4.0 ns of setup before, and
+zero hold after, the ``rec_clk`` edge that samples a byte. The bytes and
+``rec_clk`` leave on the same ``samp_clk`` edge, and the FPGA samples each
+byte on the next rising edge of ``rec_clk``, 10 ns later. The output
+registers and the ``rec_clk`` pad driver hang on one leaf buffer, and the
+data lines carry a fixed delay ahead of their pads (see :doc:`plan`, section
+Record output delay).
+
+.. list-table:: Record bus at the pins into 10 pF, run r09 a (ns)
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - Earliest change after the ``rec_clk`` edge
+     - Latest change after the ``rec_clk`` edge
+     - Setup slack against 4.0 ns
+     - Hold slack against 0 ns
+   * - slow
+     - 1.662 (``rec_d[3]``)
+     - 3.257 (``rec_valid``)
+     - 2.443
+     - 1.612
+   * - typical
+     - 0.841 (``rec_d[3]``)
+     - 2.032 (``rec_valid``)
+     - 3.668
+     - 0.791
+   * - fast
+     - 0.420 (``rec_d[3]``)
+     - 1.364 (``rec_valid``)
+     - 4.336
+     - 0.370
+
+Over the three corners a byte is therefore stable at the pins from 3.26 ns
+after the ``rec_clk`` edge that launched it until 0.42 ns after the edge that
+samples it. The FPGA's setup and hold, and the skew between ``rec_clk`` and
+the data lines on the board, must fit in that window. A ``rec_clk`` trace
+that is longer than a data trace takes from the hold side, which is the
+narrow one.
 
 The FPGA frames records by counting valid bytes. Eight consecutive valid
 bytes are one record, low byte first. ``rec_valid`` falls only after the
@@ -57,8 +127,128 @@ When records arrive faster than the drain sends them, the buffer overwrites
 the oldest ones and ``OVERRUN`` counts them. ``DROPPED`` counts records lost
 to an ``io_rst_n``.
 
+SPI bus
+-------
+
+``spi_sclk``, ``spi_mosi`` and ``spi_miso`` are common to the four parts,
+and each part has its own ``spi_cs_n``. Only one part is selected in a frame.
+``spi_miso`` uses a three-state pad (``sg13g2_IOPadTriOut16mA``) that is
+driven only while the part's ``spi_cs_n`` is low, so the deselected parts
+release the line. While no part is selected the line floats, so the board
+should give it a weak pull resistor. With two parts selected at once, a read
+makes their MISO drivers fight.
+
+The master samples ``spi_miso`` on the rising edge, as in standard mode 0.
+The chip launches each bit on the rising edge before. The constraints give
+the chip half the period each way (25 ns at 20 MHz) and load ``spi_miso``
+with 5 pF. The master raises ``spi_cs_n`` after the 32nd rising edge while
+``spi_sclk`` is low, and keeps it high for at least one ``spi_sclk`` period
+between frames.
+
+.. list-table:: SPI timing at the pins, run r09 a (ns)
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Figure
+     - slow
+     - typical
+     - fast
+   * - ``spi_mosi`` setup needed before a rising edge of ``spi_sclk``
+     - 3.690
+     - 2.340
+     - 1.613
+   * - ``spi_mosi`` hold needed after it
+     - -2.136
+     - -1.262
+     - -0.766
+   * - ``spi_cs_n`` fall needed before the next rising edge
+     - 4.119
+     - 2.566
+     - 1.721
+   * - ``spi_cs_n`` fall needed after the previous rising edge
+     - -2.513
+     - -1.568
+     - -1.075
+   * - ``spi_miso`` change after its launching edge, earliest
+     - 5.829
+     - 3.368
+     - 2.207
+   * - ``spi_miso`` change after its launching edge, latest
+     - 6.642
+     - 4.048
+     - 2.761
+   * - ``spi_miso`` driven or released after ``spi_cs_n`` changes, earliest
+     - 2.657
+     - 1.499
+     - 1.011
+   * - ``spi_miso`` driven or released after ``spi_cs_n`` changes, latest
+     - 5.386
+     - 3.421
+     - 2.450
+
+A negative hold means that the input may change that long before the edge.
+``spi_cs_n`` reaches the frame logic as its asynchronous reset, so its two
+rows are the recovery and removal of that reset. Against the half-period
+budgets every SPI slack is at least 16.86 ns for setup and 0.716 ns for
+hold (run r09 a). At 20 MHz the master therefore has 43.4 ns after the
+launching edge for the board and its own setup, and ``spi_miso`` stays valid
+for 2.2 ns after the edge at which the master samples it. The master leaves
+one ``spi_sclk`` period between raising one part's ``spi_cs_n`` and lowering
+another's, as between two frames of one part. A driver lets go within
+5.4 ns, so two parts never drive the line together.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Clock
+     - Requirement
+   * - ``core_clk``
+     - 133 MHz from the board, into the north centre pad. It must stay
+       faster than ``samp_clk``, because the sample FIFO relies on core
+       cycles without a sample word to stay below full.
+   * - ``samp_clk``
+     - 100 MHz, forwarded by the front end with ``samp_d``. It also clocks
+       the record bus.
+   * - ``spi_sclk``
+     - Up to 20 MHz, low while idle.
+
+The timing constraints allow 3% of each period as setup uncertainty and
+50 ps as hold uncertainty, which must cover the jitter of the clocks that
+the board delivers.
+
 Reset sequencing
 ----------------
+
+Each reset acts on its own domain, is asserted asynchronously and needs no
+clock while it is low. :doc:`interface`, section Resets, specifies what each
+reset does and gives the minimum lengths below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Reset
+     - Minimum length
+     - Domain
+   * - ``rst_n`` low
+     - 4 ``core_clk`` periods (30 ns)
+     - core, the register file, the record buffer, BIST and both halves of
+       the SPI request handshake
+   * - ``io_rst_n`` low
+     - 4 ``samp_clk`` periods (40 ns)
+     - input registers, the ``samp_clk`` halves of both FIFOs and the
+       serializer
+   * - ``spi_cs_n`` high
+     - one ``spi_sclk`` period (50 ns at 20 MHz)
+     - SPI frame logic and the ``spi_miso`` driver
+
+Once released, ``rst_n`` or ``io_rst_n`` must not be asserted again until
+both FIFOs are open, which takes at most 32 cycles of the slower running
+clock after the release, unless the other reset is low at that time.
 
 At power on, ``rst_n`` and ``io_rst_n`` are held low for at least their
 minimum lengths and released in either order. The clocks need not run during
@@ -82,38 +272,212 @@ Capture is therefore disabled before ``samp_clk`` is stopped, or
 ``io_rst_n`` is asserted while it is stopped. ``rec_clk`` stops with
 ``samp_clk``, and a record in progress goes on when the clock returns.
 
-Clocks
-------
+Memory BIST
+-----------
+
+The memory BIST runs March C- on the eight banks through their own BIST
+ports, and is started and read over SPI. The host runs it as follows:
+
+1. Write ``CTRL`` with ``capture_enable`` 0. A host that needs the records
+   in the buffer drains them first, because the test discards them.
+2. Write 1 to ``BIST_CTRL.start`` (address 0x05).
+3. Read ``STATUS``. ``bist_refused`` set means that the start was refused,
+   because capture was enabled or a test was running. ``bist_busy`` is set
+   while the test runs.
+4. Poll ``STATUS`` until ``bist_done`` is set. The test takes 2,567 core
+   cycles from its start (19.3 us at 133 MHz), as the unit bench of the BIST
+   controller measures.
+5. Read ``STATUS.bist_pass`` and ``BIST_RESULT`` (address 0x06).
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 30 70
 
-   * - Clock
-     - Requirement
-   * - ``core_clk``
-     - 133 MHz from the board, into the north centre pad. It must stay
-       faster than ``samp_clk``, because the sample FIFO relies on core
-       cycles without a sample word to stay below full.
-   * - ``samp_clk``
-     - 100 MHz, forwarded by the front end with ``samp_d``. It also clocks
-       the record bus.
-   * - ``spi_sclk``
-     - Up to 20 MHz, low while idle.
+   * - Bit
+     - Meaning
+   * - ``STATUS`` [3] ``bist_busy``
+     - The test is running. No record is drained and records presented to
+       the buffer are discarded.
+   * - ``STATUS`` [4] ``bist_done``
+     - The last accepted test has ended. Cleared by the next accepted start.
+   * - ``STATUS`` [5] ``bist_pass``
+     - ``bist_done`` is set and no bank failed.
+   * - ``STATUS`` [6] ``bist_refused``
+     - A start was refused since the last accepted one.
+   * - ``BIST_RESULT`` [b], b = 0 to 7
+     - A read of bank b returned a wrong word.
 
-The timing constraints allow 3% of each period as setup uncertainty, which
-must cover the jitter of the clocks that the board delivers.
+Bank b holds the records n with n mod 8 = b. At the end of the test the
+buffer is empty. A test cut short by ``rst_n`` also leaves the buffer empty,
+and its result bits return to 0 with the other registers. Writing
+``capture_enable`` while the test runs is ignored.
+
+Supplies and power
+------------------
+
+The core runs from VDD and VSS at 1.2 V (1.08 to 1.32 V over the corners),
+and the pad ring from IOVDD and IOVSS at 3.3 V (3.0 to 3.6 V). Core supply
+pads stand only on the north, west and east edges, and the south edge holds
+two I/O supply pairs among the bus pads.
+
+.. list-table:: Supply pads of run r09 a (edge and index as in :doc:`pinout`)
+   :header-rows: 1
+   :widths: 12 10 26 52
+
+   * - Net
+     - Pads
+     - Cell
+     - Places
+   * - VDD
+     - 5
+     - ``sg13g2_IOPadVdd``
+     - west 0, north 1, north 9, north 18, east 0
+   * - VSS
+     - 5
+     - ``sg13g2_IOPadVss``
+     - west 1, north 2, north 11, north 19, east 1
+   * - IOVDD
+     - 4
+     - ``sg13g2_IOPadIOVdd``
+     - south 34, south 46, north 5, north 15
+   * - IOVSS
+     - 4
+     - ``sg13g2_IOPadIOVss``
+     - south 0, south 35, north 6, north 14
+
+Power is taken at the typical corner (1.2 V, 25 C, pad ring at 3.3 V) with
+the activity of two bench runs on the final netlist of run r09 a.
+``+test=virus`` is the power-virus load: every channel toggles at every
+instant, every glitch comparator fires and the drain streams the whole
+time, but the sample words stay constant. ``+test=virus_data`` is the
+heavy-data load, in which the data path and the sample pads switch as well.
+
+.. list-table:: Power at the two heavy loads, run r09 a (mW)
+   :header-rows: 1
+   :widths: 30 14 14 14 28
+
+   * - Load
+     - Core and banks
+     - Pads
+     - Total
+     - Source
+   * - ``+test=virus``
+     - 28.29
+     - 34.32
+     - 62.61
+     - sign-off power run
+   * - ``+test=virus``
+     - 28.55
+     - 34.3
+     - 62.9
+     - ``make ir-map``
+   * - ``+test=virus_data``
+     - 39.58
+     - 62.5
+     - 102.1
+     - ``make ir-map``
+
+The sign-off row and the core figures of ``make ir-map`` are those of the
+run record of r09 (Driver sizing in the second ECO round, section Power, IR
+and the project's own checks). The core and banks therefore draw about
+23.6 mA from VDD at the virus load and 33.0 mA at the heavy-data load. The analysis does not split the pads'
+power between VDD and IOVDD. The banks' share (2.28 mW at the virus load)
+rests on the typical view of the SRAM macro alone and is an estimate. The
+static drop of the grid at these loads, with the IR maps of the first and
+final grids, is given in :doc:`plan`, section Power grid. At the virus
+power the sign-off's solution of run r09 a drops 1.527 mV on VDD and
+1.704 mV on VSS (0.127% and 0.142% of 1.2 V), against the 1.6% that applies
+there.
 
 Scan test
 ---------
 
-Scan shift runs with ``scan_en`` high and every clock at 50 ns. The tester
-holds ``rst_n`` and ``io_rst_n`` high and ``spi_cs_n`` low through shift and
-capture, because ``spi_cs_n`` resets the SPI frame logic directly.
+Full scan covers all 4,025 flops in five chains, each on one clock. With
+``scan_en`` high the chains shift from ``scan_in[n]`` to ``scan_out[n]``,
+every clock runs at 50 ns and every flop takes its data on the rising edge.
+``scan_en`` enters at east 2.
 
-Every scan load must put 1 in every flop of the three reset synchronizers
-(the core reset on ``core_clk``, the ``samp_clk`` domain reset and the SPI
-handshake reset on ``spi_sclk``). The synchronizers are in the chains and
-their bypass ends when ``scan_en`` falls for capture, so a loaded 0 would
-reset its domain around the capture clock and destroy the pattern. Patterns
-are generated with these flops constrained to 1.
+.. list-table:: Scan chains of run r09 a
+   :header-rows: 1
+   :widths: 8 12 10 17 17 36
+
+   * - Chain
+     - Clock
+     - Length
+     - Input pad
+     - Output pad
+     - Reset synchronizer flops (position)
+   * - 0
+     - ``core_clk``
+     - 1,188
+     - ``scan_in[0]``, north 0
+     - ``scan_out[0]``, north 12
+     - ``u_core_reset.sync_meta`` (259), ``u_core_reset.sync_q`` (260)
+   * - 1
+     - ``core_clk``
+     - 1,187
+     - ``scan_in[1]``, north 3
+     - ``scan_out[1]``, north 13
+     - none
+   * - 2
+     - ``core_clk``
+     - 1,187
+     - ``scan_in[2]``, north 4
+     - ``scan_out[2]``, north 16
+     - none
+   * - 3
+     - ``samp_clk``
+     - 403
+     - ``scan_in[3]``, east 3
+     - ``scan_out[3]``, north 17
+     - ``u_samp_reset.sync_meta`` (94), ``u_samp_reset.sync_q`` (95)
+   * - 4
+     - ``spi_sclk``
+     - 60
+     - ``scan_in[4]``, east 4
+     - ``scan_out[4]``, east 5
+     - ``u_spi_reset.sync_meta`` (57), ``u_spi_reset.sync_q`` (58)
+
+A position counts from ``scan_in``, with 0 for the first flop. In a load of
+N shift cycles, the bit shifted in on cycle N - p (counting from 1) ends at
+position p. The chains shift together, so a load takes 1,188 cycles
+(59.4 us).
+
+The tester holds ``rst_n`` and ``io_rst_n`` high and ``spi_cs_n`` low
+through shift and capture, because ``spi_cs_n`` resets the SPI frame logic
+directly.
+
+Every scan load must put 1 in the six reset synchronizer flops of the
+table, which belong to the core reset on ``core_clk``, the ``samp_clk``
+domain reset and the SPI handshake reset on ``spi_sclk``. Their bypass ends
+when ``scan_en`` falls for capture, so a loaded 0 would reset its domain
+around the capture clock and destroy the pattern. Pattern generation must
+therefore hold these flops at 1.
+
+The shift constraints give ``scan_in`` and ``scan_out`` half the 50 ns period
+each way, with 5 pF on ``scan_out``. The scan simulations of the final
+netlist (``make scan-final``) change ``scan_in`` after the falling edge, read
+``scan_out`` before the rising edge, and in capture lower ``scan_en`` while
+every clock is low and then give each domain one rising edge in turn. In run
+r09 a they passed shift 25 of 25, capture 16 of 16 and capture with reset
+32 of 32.
+
+Figures
+-------
+
+Every figure in these notes that comes from the layout is copied from the
+tables that ``make integration-figures`` writes into
+``integration/figures.txt`` of the build area. The target times the final
+database in the ``func`` mode with the chip's constraints and the sign-off's
+own parasitics, one corner loaded in each session, and reads the pad ring,
+the scan chain list, the sign-off's power and IR results and the output of
+``make ir-map``. It runs no flow stage, so it can be given the outputs of
+another run on the command line, for example::
+
+   make integration-figures FIGURES_ODB=DIR/final.odb FIGURES_SIGNOFF=SIGNOFF \
+     FIGURES_SPEF_DIR=SIGNOFF/parasitics FIGURES_CHAINS=DIR/scan_chains.txt \
+     FIGURES_IR_MAP=IR/summary.txt FIGURES_RUN="r09 a"
+
+where ``SIGNOFF`` is the output folder of a whole ``signoff run`` on that
+database and ``IR`` that of ``make ir-map``. Without them the target reads
+the final database and the sign-off output of the build area.

@@ -11,6 +11,10 @@ Signal pads are named ``u_pad_<port>``, with the bit index as a suffix for a
 bus bit (``u_pad_samp_d_0``, ``u_pad_scan_in_2``). Supply pads are named
 after their net and their edge.
 
+``make check-pinout`` reads the pads of the final database in order along
+each edge and compares edge, index, pad, signal, cell and direction with this
+table. On the final layout of run r09 a all 79 pads match.
+
 =====  =====  ====================  ===============  ==========================  ================  =================================
 Edge   Index  Pad                   Signal           Cell                        Direction         Function
 =====  =====  ====================  ===============  ==========================  ================  =================================
@@ -68,25 +72,25 @@ west   3      ``u_pad_spi_cs_n``    ``spi_cs_n``     ``sg13g2_IOPadIn``         
 west   4      ``u_pad_spi_mosi``    ``spi_mosi``     ``sg13g2_IOPadIn``          in                SPI data in
 west   5      ``u_pad_spi_miso``    ``spi_miso``     ``sg13g2_IOPadTriOut16mA``  out, three-state  SPI data out
 north  0      ``u_pad_scan_in_0``   ``scan_in[0]``   ``sg13g2_IOPadIn``          in                scan chain 0 input (core_clk)
-north  1      ``u_pad_scan_out_0``  ``scan_out[0]``  ``sg13g2_IOPadOut16mA``     out               scan chain 0 output (core_clk)
-north  2      ``u_pad_vdd_n0``      ``VDD``          ``sg13g2_IOPadVdd``         supply            core supply
-north  3      ``u_pad_vss_n0``      ``VSS``          ``sg13g2_IOPadVss``         ground            core ground
-north  4      ``u_pad_scan_in_1``   ``scan_in[1]``   ``sg13g2_IOPadIn``          in                scan chain 1 input (core_clk)
-north  5      ``u_pad_scan_out_1``  ``scan_out[1]``  ``sg13g2_IOPadOut16mA``     out               scan chain 1 output (core_clk)
-north  6      ``u_pad_iovdd_n0``    ``IOVDD``        ``sg13g2_IOPadIOVdd``       supply            pad ring supply
-north  7      ``u_pad_iovss_n0``    ``IOVSS``        ``sg13g2_IOPadIOVss``       ground            pad ring ground
-north  8      ``u_pad_rst_n``       ``rst_n``        ``sg13g2_IOPadIn``          in                core reset, active low
+north  1      ``u_pad_vdd_n0``      ``VDD``          ``sg13g2_IOPadVdd``         supply            core supply
+north  2      ``u_pad_vss_n0``      ``VSS``          ``sg13g2_IOPadVss``         ground            core ground
+north  3      ``u_pad_scan_in_1``   ``scan_in[1]``   ``sg13g2_IOPadIn``          in                scan chain 1 input (core_clk)
+north  4      ``u_pad_scan_in_2``   ``scan_in[2]``   ``sg13g2_IOPadIn``          in                scan chain 2 input (core_clk)
+north  5      ``u_pad_iovdd_n0``    ``IOVDD``        ``sg13g2_IOPadIOVdd``       supply            pad ring supply
+north  6      ``u_pad_iovss_n0``    ``IOVSS``        ``sg13g2_IOPadIOVss``       ground            pad ring ground
+north  7      ``u_pad_rst_n``       ``rst_n``        ``sg13g2_IOPadIn``          in                core reset, active low
+north  8      ``u_pad_io_rst_n``    ``io_rst_n``     ``sg13g2_IOPadIn``          in                samp_clk domain reset, active low
 north  9      ``u_pad_vdd_n1``      ``VDD``          ``sg13g2_IOPadVdd``         supply            core supply
 north  10     ``u_pad_core_clk``    ``core_clk``     ``sg13g2_IOPadIn``          in                core clock
 north  11     ``u_pad_vss_n1``      ``VSS``          ``sg13g2_IOPadVss``         ground            core ground
-north  12     ``u_pad_io_rst_n``    ``io_rst_n``     ``sg13g2_IOPadIn``          in                samp_clk domain reset, active low
-north  13     ``u_pad_iovdd_n1``    ``IOVDD``        ``sg13g2_IOPadIOVdd``       supply            pad ring supply
+north  12     ``u_pad_scan_out_0``  ``scan_out[0]``  ``sg13g2_IOPadOut16mA``     out               scan chain 0 output (core_clk)
+north  13     ``u_pad_scan_out_1``  ``scan_out[1]``  ``sg13g2_IOPadOut16mA``     out               scan chain 1 output (core_clk)
 north  14     ``u_pad_iovss_n1``    ``IOVSS``        ``sg13g2_IOPadIOVss``       ground            pad ring ground
-north  15     ``u_pad_scan_in_2``   ``scan_in[2]``   ``sg13g2_IOPadIn``          in                scan chain 2 input (core_clk)
+north  15     ``u_pad_iovdd_n1``    ``IOVDD``        ``sg13g2_IOPadIOVdd``       supply            pad ring supply
 north  16     ``u_pad_scan_out_2``  ``scan_out[2]``  ``sg13g2_IOPadOut16mA``     out               scan chain 2 output (core_clk)
-north  17     ``u_pad_vdd_n2``      ``VDD``          ``sg13g2_IOPadVdd``         supply            core supply
-north  18     ``u_pad_vss_n2``      ``VSS``          ``sg13g2_IOPadVss``         ground            core ground
-north  19     ``u_pad_scan_out_3``  ``scan_out[3]``  ``sg13g2_IOPadOut16mA``     out               scan chain 3 output (samp_clk)
+north  17     ``u_pad_scan_out_3``  ``scan_out[3]``  ``sg13g2_IOPadOut16mA``     out               scan chain 3 output (samp_clk)
+north  18     ``u_pad_vdd_n2``      ``VDD``          ``sg13g2_IOPadVdd``         supply            core supply
+north  19     ``u_pad_vss_n2``      ``VSS``          ``sg13g2_IOPadVss``         ground            core ground
 east   0      ``u_pad_vdd_e``       ``VDD``          ``sg13g2_IOPadVdd``         supply            core supply
 east   1      ``u_pad_vss_e``       ``VSS``          ``sg13g2_IOPadVss``         ground            core ground
 east   2      ``u_pad_scan_en``     ``scan_en``      ``sg13g2_IOPadIn``          in                scan shift enable
@@ -102,14 +106,19 @@ The south pads form one contiguous row with pad fillers between them, since
 they set the die width (see :doc:`plan`). ``samp_clk`` sits in the middle of
 the sample group, and ``rec_clk`` in the middle of the record group.
 
-On the north edge ``core_clk`` is centred on the die's vertical centre line.
-The three core supply pairs are centred at about one sixth, one half and five
+On the north edge ``core_clk`` is centred on the die's vertical centre line,
+and the other pads follow at a pitch of 180 um on either side of it. The
+three core supply pairs are centred at about one sixth, one half and five
 sixths of the die width, with the middle pair on either side of
 ``core_clk``. The order of the other north pads is a choice of this
 floorplan. The two I/O supply pairs sit at about one third and two thirds
-of the width. ``rst_n`` and ``io_rst_n`` sit beside the middle supply pair,
-and each core scan chain has its input and output side by side, with
-``scan_out[3]`` at the east end. Pad fillers fill the gaps.
+of the width. ``rst_n`` and ``io_rst_n`` sit west of the middle supply pair.
+The scan inputs are west of the centre and the scan outputs east of it:
+``scan_in[0]`` at the west end, ``scan_in[1]`` and ``scan_in[2]`` between
+the west core supply pair and the first I/O supply pair, ``scan_out[0]``
+and ``scan_out[1]`` east of the middle supply pair, and ``scan_out[2]`` and
+``scan_out[3]`` between the second I/O supply pair and the east core supply
+pair. Pad fillers fill the gaps.
 
 On the west and east edges the core supply pair is the southern pair of
 pads, so that it stands nearest the logic band, which draws most of the core

@@ -451,6 +451,99 @@ pulses with half the channels offset by one instant and a glitch period of
 word. The grid is signed off at the higher power of the two. The chip is
 flat, so the whole limit belongs to this one level.
 
+IR maps
+~~~~~~~
+
+The maps below show the static drop of each rail under the ``+test=virus``
+load, from ``make ir-map``: the bench run's activity on the layout's own
+netlist, the layout's SPEF at the typical corner, and the grid fed at the
+supply pads. Each map's colour scale runs from 0 to its own worst drop, and
+its title gives the power of the core and banks that it was solved at. The
+first grid is that of run r06 b, the first full pass, whose grid had not
+changed since the first placement. The pad straps were laid as fingers in
+run r07, and the final grid is that of run r09 a.
+
+The specification's limit is 2% per rail at 1.25 times the virus power.
+Static drop is proportional to the current, so a drop d at the virus power P
+becomes 1.25 d at 1.25 P, and 2% at 1.25 P is 2% / 1.25 = 1.6% at P. The
+sign-off solves the grid at P itself and holds it to 1.6%. The table gives
+each drop at P and, scaled by 1.25, against 2%. The final grid's sign-off
+figures are those of ``make integration-figures`` on run r09 a, and the
+first grid's come from the run record of r06 (First full pass, section Power
+and IR). The drops at the bank supply pins rest on the typical view of the
+SRAM macro alone and are estimates.
+
+.. list-table:: Static drop at the virus load
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - First grid, run r06 b
+     - Final grid, run r09 a
+   * - virus power P, core and banks, sign-off
+     - 25.26 mW
+     - 28.29 mW
+   * - 1.25 P
+     - 31.58 mW
+     - 35.37 mW
+   * - worst drop, sign-off, VDD and VSS
+     - 0.11%, 0.12%
+     - 1.527 mV (0.127%), 1.704 mV (0.142%)
+   * - the same at 1.25 P, against 2%
+     - 0.14%, 0.15%
+     - 0.159%, 0.178%
+   * - worst drop at the bank supply pins, sign-off, VDD and VSS
+     - not in the run record
+     - 1.105 mV (0.092%), 1.190 mV (0.099%), estimates
+   * - virus power, core and banks, ``make ir-map``
+     - 25.50 mW
+     - 28.55 mW
+   * - worst drop, ``make ir-map``, VDD and VSS
+     - 2.28 mV (0.190%), 2.13 mV (0.177%)
+     - 2.39 mV (0.200%), 2.70 mV (0.225%)
+   * - the same at 1.25 times that power, against 2%
+     - 0.238%, 0.221%
+     - 0.250%, 0.281%
+   * - worst drop at the bank supply pins, ``make ir-map``, VDD and VSS
+     - 0.76 mV, 0.68 mV, estimates
+     - 0.86 mV, 0.78 mV, estimates
+
+``make ir-map`` gives higher drops than the sign-off. The two differ in where
+they feed each rail (the pad straps at the ring against the bond pads) and
+in the activity (the project's own simulation of the netlist against the
+sign-off's), and which of the two makes the difference was not measured.
+The heavy-data load ``+test=virus_data`` draws 1.43 times ``make ir-map``'s
+virus power in run r06 b (36.53 mW) and 1.39 times in run r09 a
+(39.58 mW), so more than 1.25 times. Its drop is held to 1.6% as well, which
+is stricter than the specification at that power. It reaches 0.247% on VDD
+and 0.229% on VSS in run r06 b, with 1.09 and 1.04 mV at the bank pins, and
+0.256% and 0.298% in run r09 a, with 1.20 and 1.15 mV at the bank pins
+(estimates).
+
+.. figure:: ../runs/r06_ir_virus_VDD.png
+   :width: 100%
+
+   First grid, run r06 b: VDD at 25.5 mW in the core and banks, worst drop
+   2.28 mV.
+
+.. figure:: ../runs/r06_ir_virus_VSS.png
+   :width: 100%
+
+   First grid, run r06 b: VSS at 25.5 mW in the core and banks, worst drop
+   2.13 mV.
+
+.. figure:: ../runs/r09_ir_virus_VDD.png
+   :width: 100%
+
+   Final grid, run r09 a: VDD at 28.6 mW in the core and banks, worst drop
+   2.39 mV.
+
+.. figure:: ../runs/r09_ir_virus_VSS.png
+   :width: 100%
+
+   Final grid, run r09 a: VSS at 28.6 mW in the core and banks, worst drop
+   2.70 mV.
+
 Timing budget
 -------------
 

@@ -59,24 +59,28 @@ writes, and writes to read-only registers are ignored.
      - ``OVERRUN_LO``
      - R
      - 0x0000
-     - [15:0] overrun count bits 15:0. The read copies all 32 bits into the
-       overrun holding register.
+     - [15:0] overrun count bits 15:0. In the core cycle in which the read
+       is served, bits 31:16 of the same count are copied into the overrun
+       holding register.
    * - 0x09
      - ``OVERRUN_HI``
      - R
      - 0x0000
-     - [15:0] bits 31:16 of the overrun holding register
+     - [15:0] the overrun holding register, bits 31:16 of the count at the
+       last ``OVERRUN_LO`` read
    * - 0x0A
      - ``RECORDS_LO``
      - R
      - 0x0000
-     - [15:0] record count bits 15:0. The read copies all 32 bits into the
-       record holding register.
+     - [15:0] record count bits 15:0. In the core cycle in which the read
+       is served, bits 31:16 of the same count are copied into the record
+       holding register.
    * - 0x0B
      - ``RECORDS_HI``
      - R
      - 0x0000
-     - [15:0] bits 31:16 of the record holding register
+     - [15:0] the record holding register, bits 31:16 of the count at the
+       last ``RECORDS_LO`` read
    * - 0x0C
      - ``DROPPED``
      - R
@@ -89,7 +93,10 @@ writes, and writes to read-only registers are ignored.
      - [``DELAY_BITS`` - 1:0] delay of channel c in instants. A write above
        ``DESKEW_DEPTH`` - 1 stores ``DESKEW_DEPTH`` - 1.
 
-``DELAY_BITS`` is ceil(log2(``DESKEW_DEPTH``)). The reset value of
+``DELAY_BITS`` is ceil(log2(``DESKEW_DEPTH``)), which is 6 at the synthesized
+depth of 48, so ``DESKEW`` c holds bits [5:0] and stores at most 47. The
+holding registers are 16 bits wide, because the low half of a count is
+returned in the cycle in which it is copied. The reset value of
 ``STATUS`` is its value while the FIFOs are still closed. Bits 1, 2, 3, 8 and
 9 follow the state of the design. Bits 0, 4, 6 and 7 are stored, and bit 5
 follows bit 4 and ``BIST_RESULT``. Bit 7 is cleared by the next capture enable
