@@ -300,17 +300,7 @@ scan-final: $(OUT)/final.odb
 	$(MAKE) --no-print-directory -C tests/scan BUILD=$(abspath $(BUILD)) DB=$(abspath $<) \
 	  OUT=$(abspath $(BUILD))/scan/final all
 
-# hand-off views: gds, abstract lef, liberty per corner, netlist, spef and sdc
-HANDOFF = $(BUILD)/handoff
-
-handoff: $(OUT)/final.odb $(OUT)/final.gds $(OUT)/final.spef
-	@mkdir -p $(HANDOFF)
-	for corner in slow fast; do \
-	  TCF_ROOT=$(CURDIR) TCF_DB=$< TCF_SPEF=$(OUT)/final.spef TCF_CORNER=$$corner TCF_OUT=$(abspath $(HANDOFF)) \
-	    $(OPENROAD) flow/handoff.tcl > $(HANDOFF)/handoff_$$corner.log 2>&1 || exit 1; \
-	done
-	cp $(OUT)/final.gds $(OUT)/final.spef $(HANDOFF)/
-	ls -l $(HANDOFF)
+include flow/handoff.mk
 
 # worst paths per clock of a database in every mode at both corners, one
 # corner loaded at a time; placement parasitics unless a spef is given
