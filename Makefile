@@ -123,7 +123,8 @@ $(OUT)/eco.odb: $(OUT)/routed.odb $(STAMPS)/eco.sum
 # a second round on the first round's database, against sign-off's own
 # parasitics of it, one SPEF per corner, with only the touched nets routed
 # again
-ECO_TIMING_INPUTS = $(SETUP) flow/eco.mk flow/eco_timing.mk flow/eco_timing.tcl flow/post_detail_route.tcl
+ECO_TIMING_INPUTS = $(SETUP) flow/eco.mk flow/eco_timing.mk flow/eco_timing.tcl flow/eco_clock_typical.tcl \
+  flow/corner_views.tcl constraints/$(DESIGN)_func.sdc flow/post_detail_route.tcl
 include flow/eco_timing.mk
 ECO_SPEF = $(abspath $(BUILD))/signoff/eco_parasitics/parasitics
 
@@ -134,8 +135,12 @@ $(STAMPS)/eco_timing.sum: FORCE
 
 $(OUT)/eco_timing.odb: $(OUT)/eco.odb $(STAMPS)/eco_timing.sum
 	signoff run signoff/$(DESIGN).toml --only parasitics -D layout=eco --out $(BUILD)/signoff/eco_parasitics
+	TCF_ROOT=$(CURDIR) TCF_DB=$< TCF_SPEF=$(ECO_SPEF)/typ_1p20V_25C.spef TCF_LIST=$(OUT)/eco_clock_typical.txt \
+	  $(OPENROAD) flow/eco_clock_typical.tcl > $(OUT)/eco_clock_typical.log 2>&1 || { tail -5 $(OUT)/eco_clock_typical.log; exit 1; }
+	grep '^eco:' $(OUT)/eco_clock_typical.log
 	cp $< $(ORFS_RESULTS)/5_route.odb
 	TCF_ECO_SPEF_SLOW=$(ECO_SPEF)/slow_1p08V_125C.spef TCF_ECO_SPEF_FAST=$(ECO_SPEF)/fast_1p32V_m40C.spef \
+	  TCF_ECO_CLOCK_TYPICAL=$(abspath $(OUT))/eco_clock_typical.txt \
 	  $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_5_eco_timing run
 	grep -E '^(worst slack|tns|eco:)' $(BUILD)/orfs/logs/ihp-sg13g2/$(DESIGN)/base/5_5_eco_timing.log
 	cp $(ORFS_RESULTS)/eco_timing.odb $@
@@ -292,7 +297,7 @@ signoff: final
 
 signoff-run: $(OUT)/final.odb $(OUT)/final.gds $(OUT)/synth.v
 	@mkdir -p $(BUILD)/signoff
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log
 	@cp $(SIGNOFF_OUT).log $(SIGNOFF_OUT)/signoff.log
 
 # scan shift, capture and four-state simulations of the final netlist
@@ -328,6 +333,7 @@ picture: $(PICTURE_ODB)
 	BOXES=$(OUT)/picture.boxes PNG=$(PICTURE_PNG) klayout -zz -r flow/layout_picture.py
 
 # verification
+include tests/formal/proofs.mk
 .PHONY: unit model function ci
 
 unit:
@@ -367,5 +373,6 @@ ci:
 clean:
 	rm -rf $(BUILD)/orfs $(OUT) $(STAMPS)
 
-
 include flow/integration.mk
+
+include flow/antenna.mk

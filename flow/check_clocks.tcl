@@ -1,18 +1,8 @@
 set corner $::env(TCF_CORNER)
 set mode $::env(TCF_MODE)
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set libraries [dict create \
-  slow [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-          $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
-          $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib] \
-  fast [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-          $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
-          $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib]]
 
 # one corner a session, so that no clock latency mixes two corners
-foreach library [dict get $libraries $corner] {
-  read_liberty $library
-}
+source $::env(TCF_ROOT)/flow/corner_views.tcl
 read_db $::env(TCF_DB)
 read_spef $::env(TCF_SPEF)
 set ::clock_tree_built 1

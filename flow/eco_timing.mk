@@ -7,7 +7,16 @@
 export TCF_ECO_TIMING_SETUP_MARGIN = 0.05
 export TCF_ECO_TIMING_CLOCK_SLEW = 0.2
 
-# repair_design stops in this round (RSZ-0074), so the drivers of slew and
-# load misses grow instead; the slew is searched 5% below the library's
-# 2.507 ns at the slow corner, since run r08 a left pins 0.3 ps over it
+# and 145 ps at the typical corner, read in a session of its own, against
+# sign-off's 150 ps there: run r09 a left 2 pins at 153.6 ps that read
+# 0.195 ns at the slow corner
+export TCF_ECO_TIMING_CLOCK_SLEW_TYPICAL = 0.145
+
+# drivers of slew and load misses left after repair_design grow; the slew
+# is searched 5% below the library's 2.507 ns at the slow corner, since run
+# r08 a left pins 0.3 ps over it
 export TCF_ECO_TIMING_SLEW_SEARCH = 2.38
+
+# routed capacitance per um of half-perimeter (pF), for the new buffers,
+# whose nets have no extracted wires in the round
+export TCF_ECO_TIMING_WIRE_CAP = 0.00025

@@ -45,6 +45,7 @@ global_route -start_incremental
 # clock-pin slew at this round's tighter limit: each buffer that drives a
 # clock pin over it grows one size a round; the trees keep their balance
 set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set grown_drivers {}
 for { set round 0 } { $round < 3 } { incr round } {
   set drivers {}
   foreach pin [all_registers -clock_pins] {
@@ -60,6 +61,7 @@ for { set round 0 } { $round < 3 } { incr round } {
     set index [lsearch -exact $sizes [[$inst getMaster] getName]]
     if { $index >= 0 && $index < [llength $sizes] - 1 && ![$inst isDoNotTouch] } {
       $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr { $index + 1 }]]]
+      lappend grown_drivers $inst
       incr grown
     }
   }
@@ -69,21 +71,129 @@ for { set round 0 } { $round < 3 } { incr round } {
   }
 }
 
-# timing first, while every other net still has sign-off's wires; buffer
+# clock pins over the limit at the typical corner, listed from sign-off's
+# parasitics of that corner in a session of its own: a driver that the
+# rounds above left alone grows one size, and one that is already the
+# largest buffer is split, a second buffer of its master on the same input
+# net taking the listed sinks at their centre, so that they stay at the same
+# level of the tree
+set over [dict create]
+set list [open $::env(TCF_ECO_CLOCK_TYPICAL) r]
+foreach line [split [string trim [read $list]] "\n"] {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} [lindex $line 0]]]
+  if { [llength $pin] == 1 } {
+    set load [sta::sta_to_db_pin $pin]
+    dict lappend over [[$load getNet] getName] $load
+  }
+}
+close $list
+set split 0
+dict for {name loads} $over {
+  set net [[lindex $loads 0] getNet]
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" } {
+    continue
+  }
+  set inst [$driver getInst]
+  set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+  if { $index < 0 || [$inst isDoNotTouch] || [lsearch -exact $grown_drivers $inst] >= 0 } {
+    continue
+  }
+  if { $index < [llength $sizes] - 1 } {
+    $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr { $index + 1 }]]]
+    puts "eco: clock driver [$inst getName] grown for [llength $loads] pins at the typical corner"
+    continue
+  }
+  if { [llength $loads] >= [llength [$net getITerms]] - 1 } {
+    continue
+  }
+  set x 0
+  set y 0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found load_x load_y
+    set x [expr { $x + $load_x / [llength $loads] }]
+    set y [expr { $y + $load_y / [llength $loads] }]
+  }
+  set master [$inst getMaster]
+  set clone [odb::dbInst_create $block $master eco_timing_clock_split_$split]
+  $clone setLocation [expr { round($x) - [$master getWidth] / 2 }] [expr { round($y) - [$master getHeight] / 2 }]
+  $clone setPlacementStatus PLACED
+  set output [odb::dbNet_create $block eco_timing_clock_split_${split}_net]
+  $output setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$clone findITerm A] connect [[$inst findITerm A] getNet]
+  [$clone findITerm X] connect $output
+  puts "eco: clock split $split, [llength $loads] sinks of $name at ([expr { $x / 1000.0 }], [expr { $y / 1000.0 }]) um"
+  incr split
+}
+
+# slew and load ahead of timing: after repair_timing in this session,
+# repair_design could not follow the global route of a net that the timing
+# repair had not changed ("[ERROR RSZ-0074] Failed to build tree from global
+# routes", net _01837_ in run r09 a), and ahead of it the repair runs
+# through. A net that it still cannot follow is routed again and the repair
+# repeated; any other error stops the round
+for { set attempt 0 } { 1 } { incr attempt } {
+  utl::teeStringBegin
+  set failed [catch { repair_design -slew_margin $::env(TCF_SLEW_MARGIN) -cap_margin $::env(TCF_CAP_MARGIN) -verbose } message]
+  set text [utl::teeStringEnd]
+  if { !$failed } {
+    break
+  }
+  if { $attempt >= 10 || ![regexp {RSZ-0074\] [^\n]* net '([^']+)'} $text -> name] } {
+    error "eco: repair_design stopped: $message"
+  }
+  puts "eco: repair_design retried with net $name routed again"
+  set net [$block findNet $name]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# then timing, while every other net still has sign-off's wires; buffer
 # removal is left out, since it crashed in its slew estimate on this design
 repair_timing -setup_margin $::env(TCF_ECO_TIMING_SETUP_MARGIN) -hold_margin $::env(TCF_ECO_HOLD_MARGIN) \
   -repair_tns 100 -skip_buffer_removal -verbose
-# repair_design cannot run here: it builds its trees from the global routes,
-# and a net that the first round's antenna diodes joined after its global
-# route stops it ("[ERROR RSZ-0074] Failed to build tree from global
-# routes"); the error is printed
-if { [catch { repair_design -slew_margin $::env(TCF_SLEW_MARGIN) -cap_margin $::env(TCF_CAP_MARGIN) -verbose } message] } {
-  puts "eco: repair_design stopped: $message"
-}
 
-# so the drivers of pins over their slew or load limit grow instead, one
-# size a round, the slew limit searched 5% below the library's; the pads'
-# pins carry the board load and are left to sign-off's macro_pin entries
+# the new buffers have no extracted wires in this session, so their load
+# reads as pin capacitance alone: each is sized for the half-perimeter of its
+# net at the capacitance per um that sign-off read on two such nets of run
+# r11 a (buf_1 at 355 fF over 1,450 um), against the kit's 0.3 pF for each
+# unit of drive less the cap margin
+set resized 0
+foreach inst [$block getInsts] {
+  set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+  if { [dict exists $before [$inst getName]] || $index < 0 } {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set length [expr { ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0 }]
+  set load [expr { $length * $::env(TCF_ECO_TIMING_WIRE_CAP) }]
+  set size $index
+  while { $size < [llength $sizes] - 1 && $load > 0.3 * (1 << $size) * (1 - $::env(TCF_CAP_MARGIN) / 100.0) } {
+    incr size
+  }
+  if { $size != $index } {
+    $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $size]]
+    incr resized
+  }
+}
+puts "eco: $resized new buffers sized for their wire"
+
+# drivers of pins still over their slew or load limit grow one size a
+# round, the slew limit searched 5% below the library's; the pads' pins
+# carry the board load and are left to sign-off's macro_pin entries
 proc eco_violator_pins { } {
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
