@@ -358,7 +358,15 @@ FUNCTION_CHECKS = lock,design,bench,mutants,coverage
 function:
 	signoff run signoff/$(DESIGN).toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function
 
-CI_STEPS = unit function ci-flow early check-floorplan test-check-floorplan
+# the bench's count of the rules where requests meet, seen to fail on a row
+# left unmarked; runs the binary that make function built
+MEET_BENCH ?= $(BUILD)/signoff/function/bench/obj/bench
+
+.PHONY: test-meet
+test-meet:
+	tests/bench/meet_drop.sh $(MEET_BENCH)
+
+CI_STEPS = unit function test-meet ci-flow early check-floorplan test-check-floorplan
 
 ci:
 	@passed=0; failed=0; \

@@ -24,7 +24,8 @@ Sample bus
 The front end launches word k on rising edge k of ``samp_clk`` and holds it
 at the pins from 4.5 ns after edge k until 1.5 ns after edge k + 1, which
 the constraints give as an input delay of 4.5 ns max and 1.5 ns min. The
-chip captures the word on edge k + 1 in the registers beside the pads. The
+chip captures the word on edge k + 1 in its input registers, which sit in
+the logic band, not at the pads (plan, section Floorplan). The
 table gives the window that the chip needs around the ``samp_clk`` edge at
 its pin, and the part of the budget that is left. Each figure is the worst
 of the 32 bits.

@@ -96,3 +96,8 @@ the run did not produce.
      - 0
      - 0 (kit's main and density decks; extra rules not run)
      - 485,083 final
+
+Records of runs that built no flow stage, and so have no row above:
+r10_logic_band (figures of the r09 a layout that decide the logic band's
+placement) and r12_meeting_rules_and_mutants (the bench's count of the rules
+where requests meet, and the mutant survivors with their proofs).

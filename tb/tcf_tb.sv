@@ -78,7 +78,81 @@ module tcf_tb;
     $display("INFO %0.1f ns: %s", $realtime, message);
   endtask
 
+  // Rules where requests meet on one address or resource, one row each.
+  // Each row has one run that drives it, and that run fails when it ends
+  // without having driven the row and seen the row's outcome.
+  localparam int MEET_ROWS = 20;
+  string meet_rule [MEET_ROWS] = '{
+    "drain read and a write to the same bank in one cycle",
+    "record write into a full buffer and a drain read",
+    "two records in one cycle",
+    "buffer clear and a record write in one cycle",
+    "buffer clear and a drain read in one cycle",
+    "buffer clear and records already read",
+    "register write and a counter update",
+    "low-half counter read and a counter update",
+    "capture_enable written 1 while it is 1",
+    "capture_enable 0 to 1 and buffer_clear in one write",
+    "DESKEW or GLITCH_PERIOD written during capture",
+    "BIST start while capture is enabled",
+    "BIST start while BIST is busy",
+    "capture_enable written 1 while BIST is busy",
+    "buffer clear while BIST is busy",
+    "BIST and the drain",
+    "BIST start with records waiting",
+    "io_rst_n during BIST",
+    "io_rst_n during capture, or in the cycle of an enable",
+    "capture_enable written 0 with words in the pipeline"
+  };
+  string meet_run [MEET_ROWS] = '{
+    "drain_order", "overrun", "drain_order", "drain_order", "drain_order", "drain_order", "drain_order",
+    "overrun", "smoke", "drain_order", "deskew", "bist", "bist", "bist", "bist", "bist", "bist", "bist",
+    "reset_io", "smoke"
+  };
+  bit meet_hit [MEET_ROWS];
+
+  // +meet_drop=N leaves row N unmarked when it is driven, the bad case that
+  // shows the summary failing a run whose row was not seen (make test-meet)
+  int meet_drop = 0;
+  initial
+    void'($value$plusargs("meet_drop=%d", meet_drop));
+
+  // Row counts from 1, as in the table. A row driven after any failure of
+  // the run is not counted, since its outcome cannot be told apart.
+  task automatic meet(int row, string how);
+    if (meet_run[row - 1] != test_name) begin
+      fail($sformatf("row %0d of the meeting rules is driven by %s, not by this run", row, meet_run[row - 1]));
+    end else if (errors != 0) begin
+      $display("MEET row %0d driven after a failure, not counted: %s", row, meet_rule[row - 1]);
+    end else if (row == meet_drop) begin
+      $display("MEET row %0d driven but left unmarked by +meet_drop: %s", row, meet_rule[row - 1]);
+    end else begin
+      if (!meet_hit[row - 1])
+        $display("MEET row %0d hit: %s: %s", row, meet_rule[row - 1], how);
+      meet_hit[row - 1] = 1;
+    end
+  endtask
+
+  task automatic meet_summary();
+    int owned;
+    int hit;
+    owned = 0;
+    hit = 0;
+    for (int row = 0; row < MEET_ROWS; row++) begin
+      if (meet_run[row] == test_name) begin
+        owned++;
+        if (meet_hit[row])
+          hit++;
+        else
+          fail($sformatf("meeting rule row %0d (%s) was never driven to its outcome", row + 1, meet_rule[row]));
+      end
+    end
+    $display("MEET summary: %0d of the %0d rows that %s drives were hit (%0d rows in the table)", hit, owned,
+             test_name, MEET_ROWS);
+  endtask
+
   task automatic finish_run();
+    meet_summary();
     $display("FIGURE cycles %0d", core_cycles);
     if (model.log_overflow || model.slot_overflow) begin
       errors++;
@@ -93,12 +167,17 @@ module tcf_tb;
 
   // clocks
 
+  // core_run low holds core_clk low from its next falling edge
+  bit core_run = 1;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period_ns))
       core_period_ns = 7.5;
     forever begin
       #(core_period_ns / 2.0);
       core_clk = ~core_clk;
+      if (!core_clk && !core_run)
+        wait (core_run);
     end
   end
 
@@ -106,12 +185,16 @@ module tcf_tb;
     core_cycles++;
 
   bit samp_run = 1;
+  bit samp_parked = 0;
 
   initial begin
     #(SAMP_START_NS);
     forever begin
-      if (!samp_run)
+      if (!samp_run) begin
+        samp_parked = 1;
         wait (samp_run);
+        samp_parked = 0;
+      end
       samp_clk = 1;
       #(SAMP_HIGH_NS);
       samp_clk = 0;
@@ -841,6 +924,32 @@ module tcf_tb;
     info($sformatf("smoke: %0d records, %0d flagged", rx_total, flagged_records(slot)));
     if (rx_total < 50)
       fail("smoke: too few records for a meaningful check");
+
+    // an enable written again during capture, after new delays and period
+    reg_write(REG_CTRL, 16'h0002);
+    start_capture(0);
+    slot = capture_slot;
+    wait_words(30);
+    stimulus_random = 16'hFFFF;
+    stimulus_permille = 20;
+    wait_words(100);
+    reg_write(REG_GLITCH_PERIOD, 16'd9);
+    reg_write(REG_DESKEW + 7'd3, 16'd11);
+    reg_write(REG_CTRL, 16'h0001);
+    status_expect(0, 0, 1, 16'h0381, "enable written again");
+    wait_words(100);
+    stimulus_quiet();
+    wait_words(30);
+    stop_capture();
+    wait_drain_idle(100000.0, "enable written again");
+    slot_expect_complete(slot, "enable written again");
+    counter_expect(REG_RECORDS_LO, model.slot_record_count[slot], "enable written again");
+    meet(9, $sformatf("%0d records of one capture across the second enable, with the first delays and period",
+                      model.slot_record_count[slot]));
+    model.retire_all();
+
+    meet_stop_pipeline();
+    core_clock_hold();
   endtask
 
   // deskew
@@ -966,6 +1075,7 @@ module tcf_tb;
       fail("new delays: a pulse of 3 instants under period 7 was not flagged");
     reg_check(REG_GLITCH_PERIOD);
     model.retire_all();
+    meet(11, "16 delays and the period written during capture read back at once and act from the next enable");
 
     // Every channel at every delay: capture k runs channel c at delay
     // (k + c * step) mod DESKEW_DEPTH, so the 16 delays of a capture differ.
@@ -1239,6 +1349,7 @@ module tcf_tb;
     end
     counter_window(REG_OVERRUN_LO, slot, 1, "OVERRUN across its carry");
     counter_window(REG_OVERRUN_LO, slot, 1, "OVERRUN after its carry");
+    meet(8, "low halves of RECORDS and OVERRUN read while both count, just before and after the carry at 65,536");
 
     // writes stop with the buffer full and capture still enabled
     stimulus_quiet();
@@ -1250,6 +1361,9 @@ module tcf_tb;
     read_counter(REG_OVERRUN_LO, overrun);
     if (overrun != model.slot_skipped[slot])
       fail($sformatf("OVERRUN reads %0d, but %0d records were skipped in the drained stream", overrun, model.slot_skipped[slot]));
+    else
+      meet(2, $sformatf("%0d records drained from a full buffer written in 3 of 4 cycles, OVERRUN equal to the %0d skipped",
+                        model.slot_drained[slot], overrun));
     reg_read(REG_FILL, fill);
     held = written - int'(overrun) - fill - spi_rx8;
     info($sformatf("written %0d, drained %0d, overrun %0d, held %0d, in flight %0d", written, spi_rx8, overrun, fill, held));
@@ -1312,20 +1426,24 @@ module tcf_tb;
     logic [15:0] level;
     int low_bound;
     int high_bound;
+    int pairs;
+    int singles;
     rng_state = rng_state ^ 32'h5EED_0005;
     power_up(0);
     reg_write(REG_GLITCH_PERIOD, 16'd3);
     reg_write(REG_DESKEW + 7'd1, 16'd2);
     reg_write(REG_DESKEW + 7'd14, 16'd11);
 
-    // two records per word, then one, then sparse
+    // two records per word, with writes to RECORDS while it counts, then
+    // one record per word, then sparse
     start_capture(0);
     slot_a = capture_slot;
     wait_words(30);
     stimulus_toggle = 16'h0001;
     stimulus_random = 16'hFFFE;
     stimulus_permille = 30;
-    wait_words(150);
+    reg_write(REG_RECORDS_LO, 16'h0000);
+    reg_write(REG_RECORDS_HI, 16'hFFFF);
     stimulus_quiet();
     stimulus_toggle_early = 16'h0002;
     wait_words(200);
@@ -1359,6 +1477,23 @@ module tcf_tb;
     slot_expect_complete(slot_b, "second capture");
     info($sformatf("two captures: %0d and %0d records", model.slot_record_count[slot_a], model.slot_record_count[slot_b]));
     counter_expect(REG_RECORDS_LO, model.slot_record_count[slot_a] + model.slot_record_count[slot_b], "two captures");
+    pairs = 0;
+    singles = 0;
+    for (int i = 0; i < model.slot_record_count[slot_a]; i++) begin
+      if (i > 0 && model.slot_record_word[slot_a][i] == model.slot_record_word[slot_a][i - 1])
+        pairs++;
+      if ((i == 0 || model.slot_record_word[slot_a][i] != model.slot_record_word[slot_a][i - 1])
+          && (i + 1 == model.slot_record_count[slot_a]
+              || model.slot_record_word[slot_a][i + 1] != model.slot_record_word[slot_a][i]))
+        singles++;
+    end
+    if (pairs < 300 || singles < 150)
+      fail($sformatf("first capture: %0d words gave two records and %0d one, too few", pairs, singles));
+    meet(3, $sformatf("%0d words gave two records each, received in order, earlier instant first", pairs));
+    // with one record per word and one read per eight words, FILL falls by
+    // one modulo 8 at every read while writes come in 3 of 4 cycles
+    meet(1, $sformatf("%0d words of one record each behind a backlog, FILL passing every value modulo 8, received in order",
+                      singles));
     counter_expect(REG_OVERRUN_LO, 0, "two captures");
     reg_expect(REG_DROPPED, 16'd0, "two captures");
     status_expect(1, 0, 1, 16'hFFFF, "two captures drained");
@@ -1390,6 +1525,7 @@ module tcf_tb;
     slot_expect_complete(slot_d, "capture after enable with clear");
     counter_expect(REG_RECORDS_LO, model.slot_record_count[slot_d], "enable with clear");
     counter_expect(REG_OVERRUN_LO, 0, "enable with clear");
+    meet(10, "one write enabled capture and cleared the buffer: no old record after those in flight, counters of the new capture only");
     model.retire_all();
 
     // clear during capture: the capture goes on, its waiting records are discarded
@@ -1423,6 +1559,243 @@ module tcf_tb;
     counter_expect(REG_RECORDS_LO, 1, "marker after a clear");
     reg_write(REG_CTRL, 16'h0002);
     status_expect(1, 0, 1, 16'hFFFF, "drain order end");
+
+    meet_clear_sweep();
+    if (meet_hit[3])
+      meet(7, "writes to RECORDS while it counted changed nothing, and the clear in a write's cycle left RECORDS at 0");
+    status_expect(1, 0, 1, 16'hFFFF, "clear sweep end");
+  endtask
+
+  // Stops samp_clk and starts it again offset after a core_clk rising edge,
+  // so that the sequence that follows meets core_clk at the same phase every
+  // time. Script words pushed on return are driven from the first edge on.
+  task automatic samp_align(realtime offset);
+    samp_run = 0;
+    wait (samp_parked);
+    @(posedge core_clk);
+    #(offset);
+    samp_run = 1;
+  endtask
+
+  // A buffer clear swept in half core cycles across the write of one
+  // record, each step from the same phase of both clocks. While the clear is
+  // served before the write, the record is counted and sent (outcome 0). In
+  // the write's cycle it is discarded, and in the next cycle, when the drain
+  // would read it, no read is issued and it is discarded too (outcome 1).
+  // Later the record was read before the clear and is sent, uncounted
+  // (outcome 2). The serve cycle moves by at most one per step, so a sweep
+  // that shows outcomes 0 and 2 has served the clear in both cycles between.
+  localparam int CLEAR_STEPS = 16;
+  localparam int CLEAR_LEAD_WORDS = 170;
+  localparam realtime CLEAR_FRAME_NS = 150.0;
+
+  task automatic meet_clear_sweep();
+    int slot;
+    int sent;
+    int rx_mark;
+    int outcome;
+    int last;
+    int first_discard;
+    int counted [3];
+    logic [31:0] records;
+    logic [15:0] level;
+    start_capture(0);
+    slot = capture_slot;
+    wait_words(60);
+    last = 0;
+    first_discard = -1;
+    counted = '{0, 0, 0};
+    for (int step = 0; step < CLEAR_STEPS; step++) begin
+      samp_align(2.0);
+      level = script_level() ^ 16'h0004;
+      push_hold(CLEAR_LEAD_WORDS);
+      push_instants(level, level);
+      #(CLEAR_FRAME_NS + step * core_period_ns / 2.0);
+      rx_mark = rx_total;
+      reg_write(REG_CTRL, 16'h0003);
+      wait_script();
+      #1500;
+      sent = rx_total - rx_mark;
+      read_counter(REG_RECORDS_LO, records);
+      if (sent == 1 && records == 1)
+        outcome = 0;
+      else if (sent == 0 && records == 0)
+        outcome = 1;
+      else if (sent == 1 && records == 0)
+        outcome = 2;
+      else begin
+        fail($sformatf("clear sweep step %0d: %0d records sent and RECORDS %0d for one record", step, sent, records));
+        outcome = last;
+      end
+      if (outcome < last)
+        fail($sformatf("clear sweep step %0d: outcome %0d after outcome %0d", step, outcome, last));
+      if (outcome == 1 && first_discard < 0)
+        first_discard = step;
+      counted[outcome]++;
+      last = outcome;
+    end
+    info($sformatf("clear sweep: %0d steps counted and sent, %0d discarded, %0d sent uncounted",
+                   counted[0], counted[1], counted[2]));
+    stop_capture();
+    wait_drain_idle(20000.0, "clear sweep");
+    model.retire_all();
+    if (counted[0] == 0 || counted[2] == 0) begin
+      fail("clear sweep: the steps did not reach from before the record's write to after its read");
+      return;
+    end
+    if (counted[1] == 0) begin
+      fail("clear sweep: no step discarded the record");
+      return;
+    end
+    meet(4, $sformatf("step %0d served the clear in the write's cycle: not sent, RECORDS 0", first_discard));
+    meet(5, "the last discarding step served the clear in the cycle of the record's first read: no read, not sent");
+    meet(6, "the following steps cleared after the read: the record was sent and not counted");
+  endtask
+
+  // An enable frame with io_rst_n asserted at steps of half a core cycle
+  // around its edge 32, each step from the same core_clk phase. While the
+  // flush is seen before the enable is served, capture starts (CTRL 1,
+  // io_reset_stop 0); from the step at which both fall in one cycle on,
+  // capture is off and io_reset_stop is set.
+  localparam int ENABLE_STEPS = 12;
+  localparam realtime ENABLE_RESET_NS = 1560.0;
+
+  task automatic meet_enable_reset_sweep();
+    logic [15:0] control;
+    logic [15:0] status;
+    int outcome;
+    int last;
+    int first_stop;
+    int seen [2];
+    // every pad low, as after the input registers' reset, so that no edge is formed
+    push_instants(16'h0000, 16'h0000);
+    push_hold(40);
+    wait_script();
+    last = 0;
+    first_stop = -1;
+    seen = '{0, 0};
+    for (int step = 0; step < ENABLE_STEPS; step++) begin
+      wait_link_up(5000.0, "enable sweep");
+      @(posedge core_clk);
+      #1.0;
+      fork
+        begin
+          automatic int at = step;
+          #(ENABLE_RESET_NS + at * core_period_ns / 2.0);
+          io_rst_n = 0;
+          #(IO_RESET_NS);
+          io_rst_n = 1;
+        end
+      join_none
+      start_capture(0);
+      reg_read(REG_CTRL, control);
+      reg_read(REG_STATUS, status);
+      if (control[0] && !status[STATUS_IO_RESET_STOP])
+        outcome = 0;
+      else if (!control[0] && !status[STATUS_CAPTURE] && status[STATUS_IO_RESET_STOP])
+        outcome = 1;
+      else begin
+        fail($sformatf("enable sweep step %0d: CTRL %04h and STATUS %04h", step, control, status));
+        outcome = last;
+      end
+      if (outcome < last)
+        fail($sformatf("enable sweep step %0d: capture on after a step that stopped it", step));
+      if (outcome == 1 && first_stop < 0)
+        first_stop = step;
+      seen[outcome]++;
+      last = outcome;
+      if (outcome == 1) begin
+        model.capture_enable = 0;
+        model.io_reset_stop = 1;
+      end else begin
+        stop_capture();
+      end
+      model.retire_all();
+    end
+    wait_link_up(5000.0, "enable sweep end");
+    status_expect(1, 0, 1, 16'hFFFF, "enable sweep end");
+    info($sformatf("enable sweep: %0d steps started capture, %0d stopped it", seen[0], seen[1]));
+    if (seen[0] == 0 || seen[1] == 0)
+      fail("enable sweep: the steps did not reach from before the enable to after it");
+    else
+      meet(19, $sformatf("in mid-traffic, and at step %0d in the cycle that serves the enable", first_stop));
+  endtask
+
+  // Capture is disabled while one word after another carries a change, so
+  // the records that arrive must be the first few of them in order: the words
+  // that entered the deskew stage before the stop, the last of them still in
+  // the pipeline when it was served.
+  task automatic meet_stop_pipeline();
+    int slot;
+    int rx_mark;
+    int received;
+    logic [15:0] level;
+    start_capture(0);
+    slot = capture_slot;
+    wait_words(30);
+    rx_mark = rx_total;
+    level = script_level();
+    fork
+      begin
+        wait_frame_edge(29);
+        for (int word = 0; word < 24; word++) begin
+          level = level ^ (16'h0001 << (word % CHANNELS));
+          push_instants(level, level);
+        end
+      end
+    join_none
+    stop_capture();
+    wait_script();
+    wait_words(30);
+    wait_drain_idle(20000.0, "stop with words in the pipeline");
+    received = rx_total - rx_mark;
+    if (model.slot_skipped[slot] != 0 || model.slot_drained[slot] != received)
+      fail($sformatf("stop with words in the pipeline: %0d records received, %0d of them in order", received,
+                     model.slot_drained[slot] - model.slot_skipped[slot]));
+    else if (received < 1 || received > 23)
+      fail($sformatf("stop with words in the pipeline: %0d of 24 changed words gave records", received));
+    else
+      meet(20, $sformatf("the first %0d of 24 changed words gave their records, in order", received));
+    model.retire_all();
+  endtask
+
+  // The sample FIFO holds its eight words while core_clk is held low, and
+  // they must leave in order when it runs again. core_clk is held only here,
+  // although in operation it stays faster than samp_clk, because only a full
+  // FIFO shows whether the read pointer that crosses to the write half is the
+  // one that was popped. samp_clk stops first, with a marker word
+  // in the input registers, so the core half sees an empty FIFO for some
+  // cycles before its clock stops and the marker is the oldest word held.
+  task automatic core_clock_hold();
+    int slot;
+    logic [15:0] level;
+    reg_write(REG_GLITCH_PERIOD, 16'd0);
+    start_capture(0);
+    slot = capture_slot;
+    wait_words(30);
+    level = script_level();
+    push_instants(level ^ 16'h0020, level ^ 16'h0020);
+    wait_script();
+    @(posedge samp_clk);
+    samp_run = 0;
+    wait (samp_parked);
+    repeat (4)
+      @(posedge core_clk);
+    core_run = 0;
+    #(core_period_ns);
+    for (int word = 0; word < 12; word++)
+      push_instants(level, level);
+    samp_run = 1;
+    wait_script();
+    wait_words(2);
+    core_run = 1;
+    wait_words(30);
+    stop_capture();
+    wait_drain_idle(20000.0, "core_clk held");
+    slot_expect_complete(slot, "core_clk held with the sample FIFO full");
+    if (model.slot_record_count[slot] != 2)
+      fail($sformatf("core_clk held: the model formed %0d records, expected 2", model.slot_record_count[slot]));
+    model.retire_all();
   endtask
 
   // spi
@@ -1546,6 +1919,8 @@ module tcf_tb;
   // must still see the test busy.
   localparam int BIST_MIN_CYCLES = 2560;
 
+  realtime bist_done_seen = 0;
+
   task automatic wait_bist_done(realtime started, realtime timeout, string what);
     logic [15:0] data;
     realtime deadline;
@@ -1565,8 +1940,9 @@ module tcf_tb;
         fail($sformatf("%s: BIST still busy", what));
         return;
       end
-      #2000;
+      #200;
       reg_read(REG_STATUS, data);
+      bist_done_seen = spi_t8;
       if (!data[STATUS_BIST_BUSY] && spi_t8 < busy_until)
         fail($sformatf("%s: BIST done %0.0f ns after edge 32 of its start, under %0d core cycles", what,
                        spi_t8 - started, BIST_MIN_CYCLES));
@@ -1576,7 +1952,10 @@ module tcf_tb;
 
   task automatic run_bist();
     realtime start;
+    realtime second;
     int rx_mark;
+    logic [15:0] fill;
+    logic [15:0] waiting;
     rng_state = rng_state ^ 32'h5EED_0007;
     power_up(0);
     reg_write(REG_GLITCH_PERIOD, 16'd3);
@@ -1585,6 +1964,7 @@ module tcf_tb;
     start_capture(0);
     reg_write(REG_BIST_CTRL, 16'h0001);
     status_expect(1, 0, 1, 16'hFFFF, "start during capture");
+    meet(12, "STATUS shows bist_refused, no test, capture still on");
     stop_capture();
     model.retire_all();
 
@@ -1594,29 +1974,59 @@ module tcf_tb;
     traffic_capture(200, 20);
     wait_words(30);
     stop_capture();
+    reg_read(REG_FILL, fill);
+    if (fill < 20)
+      fail($sformatf("only %0d records wait before the BIST start", fill));
     reg_write(REG_BIST_CTRL, 16'h0001);
     rx_mark = rx_total;
     rx_forbid_after = $realtime + 800.0;
     start = spi_t32;
     status_expect(0, 0, 1, 16'h03F9, "BIST running");
+
+    // no drain read while busy, so FILL stays
+    reg_read(REG_FILL, waiting);
+    #2000;
+    reg_expect(REG_FILL, waiting, "FILL during BIST");
+    if (waiting == 0)
+      fail("FILL reads 0 during BIST before any clear");
+
+    // an enable during the test is ignored
     reg_write(REG_CTRL, 16'h0001);
     reg_check(REG_CTRL);
+    status_expect(0, 0, 1, 16'h03F9, "enable during BIST");
+    reg_expect(REG_FILL, waiting, "enable during BIST");
+
     reg_write(REG_BIST_CTRL, 16'h0001);
+    second = spi_t32;
     status_expect(0, 0, 1, 16'h03F9, "second start while busy");
-    reg_write(REG_CTRL, 16'h0002);
+
+    // io_rst_n during the test: BIST goes on and io_reset_stop stays 0
     rx_cut_allowed = 1;
     io_reset_pulse(IO_RESET_NS);
+    status_expect(0, 0, 0, 16'h00F9, "io_rst_n during BIST");
     wait_bist_done(start, 100000.0, "BIST with records waiting");
     rx_cut_allowed = 0;
     info($sformatf("BIST took at most %0.0f ns", $realtime - start));
+    // a second start that restarted the test would end a whole test after it
+    if (bist_done_seen > second + BIST_MIN_CYCLES * core_period_ns - 100.0)
+      fail($sformatf("BIST done %0.0f ns after the refused second start, as if it had restarted", bist_done_seen - second));
+    else
+      meet(13, "STATUS shows bist_refused, and the test ended a whole test earlier than one restarted by it");
     status_expect(1, 0, 1, 16'hFFFF, "BIST done");
+    meet(18, "busy on after the reset, io_reset_stop 0, the test passed");
     reg_check(REG_BIST_RESULT);
     reg_expect(REG_FILL, 16'd0, "after BIST");
     counter_expect(REG_RECORDS_LO, 0, "after BIST");
     counter_expect(REG_OVERRUN_LO, 0, "after BIST");
     reg_expect(REG_DROPPED, 16'd0, "after BIST");
-    if (rx_total - rx_mark > 6)
+    if (rx_total - rx_mark > 6) begin
       fail($sformatf("%0d records sent after the BIST start", rx_total - rx_mark));
+    end else begin
+      meet(16, $sformatf("FILL held at %0d during the test, %0d records after the start, all in flight before it",
+                         waiting, rx_total - rx_mark));
+      meet(17, $sformatf("the start was taken with %0d records waiting, none was sent or counted after the test",
+                         waiting));
+    end
     rx_forbid_after = -1;
     model.retire_all();
     checked_capture(200, 15, "capture after BIST");
@@ -1627,10 +2037,22 @@ module tcf_tb;
     traffic_capture(100, 10);
     wait_words(20);
     stop_capture();
+    reg_read(REG_FILL, waiting);
     reg_write(REG_BIST_CTRL, 16'h0001);
     rx_forbid_after = $realtime + 800.0;
     status_expect(0, 0, 1, 16'h03F8, "second BIST running");
-    #3000;
+
+    // an enable and a clear in one write: capture stays off, the clear acts
+    reg_write(REG_CTRL, 16'h0003);
+    reg_check(REG_CTRL);
+    status_expect(0, 0, 1, 16'h03F9, "enable with clear during BIST");
+    reg_expect(REG_FILL, 16'd0, "enable with clear during BIST");
+    counter_expect(REG_RECORDS_LO, 0, "enable with clear during BIST");
+    if (waiting == 0)
+      fail("no records waited before the second BIST");
+    else
+      meet(14, $sformatf("CTRL and STATUS.capture_enable stay 0, the clear in the same write empties %0d records",
+                         waiting));
     core_reset_pulse(CORE_RESET_NS);
     wait_link_up(5000.0, "after BIST abort");
     status_expect(1, 0, 1, 16'hFFFF, "after BIST abort");
@@ -1639,11 +2061,34 @@ module tcf_tb;
     rx_forbid_after = -1;
     model.retire_all();
 
-    // a full test after the abort, then capture
+    // a full test after the abort with records waiting, cleared while it runs
+    start_capture(0);
+    wait_words(30);
+    traffic_capture(150, 20);
+    wait_words(30);
+    stop_capture();
+    reg_read(REG_FILL, waiting);
+    counter_expect(REG_RECORDS_LO, model.slot_record_count[capture_slot], "before the third BIST");
     reg_write(REG_BIST_CTRL, 16'h0001);
     start = spi_t32;
+    rx_mark = rx_total;
+    rx_forbid_after = $realtime + 800.0;
+    reg_write(REG_CTRL, 16'h0002);
+    reg_expect(REG_FILL, 16'd0, "clear during BIST");
+    counter_expect(REG_RECORDS_LO, 0, "clear during BIST");
+    status_expect(0, 0, 1, 16'h03F9, "clear during BIST");
     wait_bist_done(start, 100000.0, "BIST after abort");
     status_expect(1, 0, 1, 16'hFFFF, "BIST after abort");
+    reg_expect(REG_FILL, 16'd0, "after the third BIST");
+    counter_expect(REG_RECORDS_LO, 0, "after the third BIST");
+    if (waiting == 0)
+      fail("no records waited before the third BIST");
+    else
+      meet(15, $sformatf("FILL and RECORDS 0 at once with %0d records waiting, and 0 after the test", waiting));
+    if (rx_total - rx_mark > 6)
+      fail($sformatf("%0d records sent after the third BIST start", rx_total - rx_mark));
+    rx_forbid_after = -1;
+    model.retire_all();
     reg_check(REG_BIST_RESULT);
     reg_write(REG_GLITCH_PERIOD, 16'd2);
     checked_capture(150, 15, "capture after the second BIST");
@@ -1904,6 +2349,9 @@ module tcf_tb;
                      model.slot_record_count[slot], model.slot_drained[slot]));
     checked_capture(200, 15, "capture after io_rst_n");
     status_expect(1, 0, 1, 16'hFFFF, "capture after io_rst_n");
+
+    rx_cut_allowed = 0;
+    meet_enable_reset_sweep();
   endtask
 
   // resets at minimum length, alone and together, from random states
@@ -2012,6 +2460,40 @@ module tcf_tb;
       wait_link_up(5000.0, $sformatf("io_rst_n %0d ns after rst_n", gap));
       status_expect(1, 0, 1, 16'hFFFF, $sformatf("io_rst_n %0d ns after rst_n", gap));
     end
+    // both resets again during the handshake after a core reset, with
+    // samp_clk stopped from before them until after both are released:
+    // rst_n is pulsed again while io_rst_n is low and the other way round,
+    // as the rules allow, at steps across the samp_clk half's acknowledge
+    for (int step = 0; step < 8; step++) begin
+      wait_link_up(5000.0, "resets with samp_clk stopped");
+      @(posedge samp_clk);
+      core_reset_pulse(CORE_RESET_NS);
+      #(20.0 + step * 10.0);
+      samp_run = 0;
+      wait (samp_parked);
+      rst_n = 0;
+      io_rst_n = 0;
+      model.registers_reset();
+      model.note_io_reset();
+      #(IO_RESET_NS + 10.0);
+      rst_n = 1;
+      #20;
+      rst_n = 0;
+      #(CORE_RESET_NS + 10.0);
+      io_rst_n = 1;
+      #40;
+      io_rst_n = 0;
+      #20;
+      rst_n = 1;
+      #(IO_RESET_NS + 10.0);
+      io_rst_n = 1;
+      #200;
+      status_expect(1, 0, 0, 16'hFFFF, $sformatf("resets with samp_clk stopped, step %0d", step));
+      samp_run = 1;
+      wait_link_up(32 * 10.0 + 2000.0, $sformatf("resets with samp_clk stopped, step %0d", step));
+    end
+    status_expect(1, 0, 1, 16'hFFFF, "resets with samp_clk stopped");
+
     rx_cut_allowed = 0;
     reg_write(REG_GLITCH_PERIOD, 16'd3);
     checked_capture(200, 15, "capture after the rounds");
