@@ -297,8 +297,8 @@ signoff: final
 
 signoff-run: $(OUT)/final.odb $(OUT)/final.gds $(OUT)/synth.v
 	@mkdir -p $(BUILD)/signoff
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log
-	@cp $(SIGNOFF_OUT).log $(SIGNOFF_OUT)/signoff.log
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log; \
+	  status=$$?; cp $(SIGNOFF_OUT).log $(SIGNOFF_OUT)/signoff.log; exit $$status
 
 # scan shift, capture and four-state simulations of the final netlist
 scan-final: $(OUT)/final.odb

@@ -20,3 +20,13 @@ export TCF_ECO_TIMING_SLEW_SEARCH = 2.38
 # routed capacitance per um of half-perimeter (pF), for the new buffers,
 # whose nets have no extracted wires in the round
 export TCF_ECO_TIMING_WIRE_CAP = 0.00025
+
+# sign-off's own clock-pin slew limit at the typical corner: a leaf that the
+# slow rounds grew to the largest buffer is split only for a pin over it
+export TCF_ECO_TIMING_CLOCK_SLEW_SIGNOFF = 0.150
+
+# delay cells, which the kit has in size 1 only, move beside their sinks
+# when their load is within 15% of the kit's 0.3 pF for them: routing again
+# beside such a net added 11% to it in run r11 a
+export TCF_ECO_TIMING_DELAY_CAP = 0.3
+export TCF_ECO_TIMING_DELAY_CAP_MARGIN = 0.15

@@ -73,17 +73,30 @@ for { set round 0 } { $round < 3 } { incr round } {
 
 # clock pins over the limit at the typical corner, listed from sign-off's
 # parasitics of that corner in a session of its own: a driver that the
-# rounds above left alone grows one size, and one that is already the
-# largest buffer is split, a second buffer of its master on the same input
-# net taking the listed sinks at their centre, so that they stay at the same
-# level of the tree
+# rounds above left alone grows one size, and one that is the largest
+# buffer is split, also when the rounds above made it so, a second buffer of
+# its master on the same input net taking the listed sinks at their centre,
+# so that they stay at the same level of the tree. In run r11 a the rounds
+# above had grown the leaf of record FIFO slot 0 to buf_16, it was skipped
+# here, and its one sink north of bank 7, reached around the macro's end,
+# stayed at 152.1 ps. A driver that the rounds above grew is left unless it
+# is now the largest and a listed pin is over sign-off's own 150 ps: in that
+# run bank 3's clock delay buffer, grown to a smaller size, and the leaf of
+# record_rest, grown to buf_16 with its pins at 145 to 149 ps, were left and
+# their pins passed, while a split of the latter cost 0.02 ns of hold at the
+# fast corner on the record_rest scan inputs in a trial build
 set over [dict create]
+set worst [dict create]
 set list [open $::env(TCF_ECO_CLOCK_TYPICAL) r]
 foreach line [split [string trim [read $list]] "\n"] {
   set pin [get_pins -quiet [string map {[ \\[ ] \\]} [lindex $line 0]]]
   if { [llength $pin] == 1 } {
     set load [sta::sta_to_db_pin $pin]
-    dict lappend over [[$load getNet] getName] $load
+    set name [[$load getNet] getName]
+    dict lappend over $name $load
+    if { ![dict exists $worst $name] || [lindex $line 1] > [dict get $worst $name] } {
+      dict set worst $name [lindex $line 1]
+    }
   }
 }
 close $list
@@ -96,7 +109,11 @@ dict for {name loads} $over {
   }
   set inst [$driver getInst]
   set index [lsearch -exact $sizes [[$inst getMaster] getName]]
-  if { $index < 0 || [$inst isDoNotTouch] || [lsearch -exact $grown_drivers $inst] >= 0 } {
+  if { $index < 0 || [$inst isDoNotTouch] } {
+    continue
+  }
+  if { [lsearch -exact $grown_drivers $inst] >= 0
+       && ($index < [llength $sizes] - 1 || [dict get $worst $name] <= $::env(TCF_ECO_TIMING_CLOCK_SLEW_SIGNOFF)) } {
     continue
   }
   if { $index < [llength $sizes] - 1 } {
@@ -159,10 +176,51 @@ for { set attempt 0 } { 1 } { incr attempt } {
 repair_timing -setup_margin $::env(TCF_ECO_TIMING_SETUP_MARGIN) -hold_margin $::env(TCF_ECO_HOLD_MARGIN) \
   -repair_tns 100 -skip_buffer_removal -verbose
 
+# each hold cell goes beside its sinks. repair_timing puts it by the driver,
+# and across a bank its net is routed around the macro's end: in run r11 a
+# hold6687, a dlygate4sd3_1 above bank 7, drove 1,535 um of wire to a record
+# FIFO register 190 um away below the bank, 311.7 fF against 300, and the
+# kit has that cell in size 1 only. Beside its sinks the cell drives a short
+# wire, and the long one stays with the driver that sign-off passed on it
+# before the round. Chained cells are moved from the sinks back, one pass
+# each.
+proc eco_beside_sinks { inst } {
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if { [llength $xs] == 0 } {
+    return
+  }
+  set master [$inst getMaster]
+  set x [expr { round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0) - [$master getWidth] / 2 }]
+  set y [expr { round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0) - [$master getHeight] / 2 }]
+  $inst setLocation $x $y
+}
+set hold_cells {}
+foreach inst [$block getInsts] {
+  if { ![dict exists $before [$inst getName]] && [string match hold* [$inst getName]] } {
+    lappend hold_cells $inst
+  }
+}
+for { set pass 0 } { $pass < 4 } { incr pass } {
+  foreach inst $hold_cells {
+    eco_beside_sinks $inst
+  }
+}
+puts "eco: [llength $hold_cells] hold cells placed beside their sinks"
+
 # the new buffers have no extracted wires in this session, so their load
 # reads as pin capacitance alone: each is sized for the half-perimeter of its
-# net at the capacitance per um that sign-off read on two such nets of run
-# r11 a (buf_1 at 355 fF over 1,450 um), against the kit's 0.3 pF for each
+# net at the capacitance per um that sign-off read on two such nets of an
+# earlier build of this round (fanout6828, a buf_1 at 354.9 fF over about
+# 1,450 um), against the kit's 0.3 pF for each
 # unit of drive less the cap margin
 set resized 0
 foreach inst [$block getInsts] {
@@ -220,6 +278,39 @@ proc eco_larger { master } {
   return "NULL"
 }
 
+# a delay cell, which the kit has in size 1 only, goes beside its sinks
+# when its load is within the margin of its limit, as a new hold cell does
+# above: in run r11 a the first round's hold6687 drove 1,535 um of wire
+# around bank 7 at 280 fF on the parasitics of the first round's database,
+# under its 300 fF, and sign-off read 311.7 fF after this round had routed
+# nets beside it again
+proc eco_net_cap { name } {
+  sta::redirect_string_begin
+  report_net -digits 4 $name
+  set text [sta::redirect_string_end]
+  if { ![regexp {Total capacitance: ([0-9.]+)(-([0-9.]+))?} $text -> low range high] } {
+    error "eco: no capacitance read for net $name"
+  }
+  return [expr { $range == "" ? $low : $high }]
+}
+set moved 0
+foreach inst [$block getInsts] {
+  if { ![string match sg13g2_dlygate* [[$inst getMaster] getName]] || [$inst isDoNotTouch] } {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if { $net == "NULL" } {
+    continue
+  }
+  set cap [eco_net_cap [$net getName]]
+  if { $cap > $::env(TCF_ECO_TIMING_DELAY_CAP) * (1 - $::env(TCF_ECO_TIMING_DELAY_CAP_MARGIN)) } {
+    eco_beside_sinks $inst
+    puts "eco: delay cell [$inst getName] moved beside its sinks, $cap pF on its net"
+    incr moved
+  }
+}
+puts "eco: $moved delay cells moved beside their sinks for their load"
+
 set_max_transition $::env(TCF_ECO_TIMING_SLEW_SEARCH) [current_design]
 for { set round 0 } { $round < 3 } { incr round } {
   set drivers {}
@@ -234,14 +325,21 @@ for { set round 0 } { $round < 3 } { incr round } {
     }
   }
   set grown 0
+  set moved 0
   foreach inst [lsort -unique $drivers] {
+    if { [$inst isDoNotTouch] || [[$inst getMaster] isBlock] } {
+      continue
+    }
     set larger [eco_larger [$inst getMaster]]
-    if { $larger != "NULL" && ![$inst isDoNotTouch] && ![[$inst getMaster] isBlock] } {
+    if { $larger != "NULL" } {
       $inst swapMaster $larger
       incr grown
+    } elseif { [string match sg13g2_dlygate* [[$inst getMaster] getName]] } {
+      eco_beside_sinks $inst
+      incr moved
     }
   }
-  puts "eco: electrical round $round, [llength $names] pins over, $grown drivers grown"
+  puts "eco: electrical round $round, [llength $names] pins over, $grown drivers grown, $moved delay cells moved beside their sinks"
   if { $grown == 0 } {
     break
   }
@@ -252,7 +350,8 @@ set changed 0
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [dict exists $before $name] && [lindex [dict get $before $name] 0] == [[$inst getMaster] getName] } {
+  if { [dict exists $before $name] && [lindex [dict get $before $name] 0] == [[$inst getMaster] getName]
+       && [lindex [dict get $before $name] 1] == [$inst getLocation] } {
     if { [$inst getPlacementStatus] == "PLACED" } {
       $inst setPlacementStatus LOCKED
       lappend locked $inst

@@ -69,7 +69,15 @@ The test command is `make ci`. It runs the unit benches, the sign-off's lock, de
 | `make check-tm2`, `test-check-tm2` | TopMetal2 spacing as the kit's TM2.bR, and the case it must reject |
 | `make scan-final` | scan shift, capture and four-state simulations of the final netlist |
 | `make ir-map`, `test-ir-map` | IR maps per rail at both heavy workloads, and the case that must fail |
-| `make handoff` | GDS, abstract LEF, Liberty per corner, netlist, SPEF and SDC |
+| `make check-top-layer`, `test-check-top-layer` | signal wires above Metal5 on the final database, and the case it must reject; stands in for the sign-off's top_layer row |
+| `make antenna-strict`, `test-antenna-report` | the kit's antenna deck made stricter on the final GDS, and the report it must fail |
+| `make check-pinout`, `test-check-pinout` | doc/pinout.rst against the pad ring of the final database, and the swapped table it must reject |
+| `make integration-figures` | the windows, resets, power and IR figures of doc/integration.rst from a final database and the sign-off's SPEF |
+| `make band-figures` | the logic band's figures of run record r10 from a final database |
+| `make handoff` | GDS with seal ring and fill, abstract LEF, Liberty per corner each in a session of its own, netlists with and without physical cells, the sign-off's SPEF per corner and SDC per mode |
+| `make handoff-check`, `test-handoff-check` | each hand-off view read back in a fresh session, and two bad LEF files it must reject |
+| `make test-meet` | the bench's count of the rules where requests meet, seen to fail on a row left unmarked |
+| `make proofs`, `test-proofs` | the proofs of the mutants that no port shows, and a visible mutant the equivalence proof must reject; outside CI |
 | `make early` | `signoff run --early` on the placed database |
 | `make picture` | layout picture of a database for the run records |
 | `make model` | the Murphi models, outside CI |
