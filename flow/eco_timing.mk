@@ -4,7 +4,11 @@
 # every corner, which read the worst setup path of run r07 a at +0.145 ns
 # where sign-off read -0.243; its clock pins reached 160 ps at the typical
 # corner while their drivers stayed under 0.22 ns at the slow one
-export TCF_ECO_TIMING_SETUP_MARGIN = 0.05
+# The setup margin covers what routing the touched nets again costs: in run
+# r13 a the round ended at +0.065 ns on bank 0's bank_addr[5], 2,334 um from
+# the compressor, and sign-off read -0.003 ns there on the new wires, 0.068 ns
+# less; the margin is that loss and the 0.05 ns aimed at before
+export TCF_ECO_TIMING_SETUP_MARGIN = 0.12
 export TCF_ECO_TIMING_CLOCK_SLEW = 0.2
 
 # and 145 ps at the typical corner, read in a session of its own, against
