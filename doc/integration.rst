@@ -8,7 +8,7 @@ record bus. The parts share one SPI bus. The behaviour at the pads is
 specified in :doc:`interface`, the registers in :doc:`registers` and the pad
 of every signal in :doc:`pinout`.
 
-The figures below are from the final layout of run r09 a, and `Figures`_
+The figures below are from the final layout of run r13 b, and `Figures`_
 says how they are made. Times are at the pins, with a 0.5 ns transition on
 every input and the board loads of the constraints. The setup and hold that
 an input needs, and the earliest and latest change of an output, include
@@ -16,7 +16,7 @@ the 5% OCV derates and the removal of common clock path pessimism, but no
 clock uncertainty, which belongs to the board as its allowance for clock
 jitter. The slacks are against the budgets of the constraints as written,
 uncertainty included, and agree with the sign-off's own port slacks of run
-r09 a.
+r13 b.
 
 Sample bus
 ----------
@@ -30,7 +30,7 @@ table gives the window that the chip needs around the ``samp_clk`` edge at
 its pin, and the part of the budget that is left. Each figure is the worst
 of the 32 bits.
 
-.. list-table:: Sample bus at the pins, run r09 a (ns)
+.. list-table:: Sample bus at the pins, run r13 b (ns)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -40,25 +40,25 @@ of the 32 bits.
      - Slack against 4.5 ns max
      - Slack against 1.5 ns min
    * - slow
-     - 0.529 (``samp_d[14]``)
-     - 1.128 (``samp_d[15]``)
-     - 4.671
-     - 0.322
+     - 0.511 (``samp_d[14]``)
+     - 1.141 (``samp_d[15]``)
+     - 4.689
+     - 0.309
    * - typical
-     - 0.455 (``samp_d[14]``)
-     - 0.728 (``samp_d[18]``)
-     - 4.745
-     - 0.722
+     - 0.446 (``samp_d[14]``)
+     - 0.737 (``samp_d[18]``)
+     - 4.754
+     - 0.713
    * - fast
-     - 0.395 (``samp_d[14]``)
-     - 0.504 (``samp_d[18]``)
-     - 4.805
-     - 0.946
+     - 0.391 (``samp_d[14]``)
+     - 0.508 (``samp_d[18]``)
+     - 4.809
+     - 0.942
 
-The chip needs 1.66 ns of the 7.0 ns for which the bus holds each word. The
+The chip needs 1.65 ns of the 7.0 ns for which the bus holds each word. The
 hold side is the narrow one. Skew on the board comes out of these slacks
 one for one: at the slow corner ``samp_clk`` may reach its pin at most
-0.32 ns later than the data lines and at most 4.67 ns earlier.
+0.31 ns later than the data lines and at most 4.69 ns earlier.
 
 Record bus
 ----------
@@ -73,7 +73,7 @@ registers and the ``rec_clk`` pad driver hang on one leaf buffer, and the
 data lines carry a fixed delay ahead of their pads (see :doc:`plan`, section
 Record output delay).
 
-.. list-table:: Record bus at the pins into 10 pF, run r09 a (ns)
+.. list-table:: Record bus at the pins into 10 pF, run r13 b (ns)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -146,7 +146,7 @@ with 5 pF. The master raises ``spi_cs_n`` after the 32nd rising edge while
 ``spi_sclk`` is low, and keeps it high for at least one ``spi_sclk`` period
 between frames.
 
-.. list-table:: SPI timing at the pins, run r09 a (ns)
+.. list-table:: SPI timing at the pins, run r13 b (ns)
    :header-rows: 1
    :widths: 52 16 16 16
 
@@ -155,29 +155,29 @@ between frames.
      - typical
      - fast
    * - ``spi_mosi`` setup needed before a rising edge of ``spi_sclk``
-     - 3.690
-     - 2.340
-     - 1.613
+     - 3.672
+     - 2.328
+     - 1.606
    * - ``spi_mosi`` hold needed after it
-     - -2.136
-     - -1.262
-     - -0.766
+     - -2.116
+     - -1.250
+     - -0.758
    * - ``spi_cs_n`` fall needed before the next rising edge
-     - 4.119
-     - 2.566
-     - 1.721
+     - 4.101
+     - 2.555
+     - 1.714
    * - ``spi_cs_n`` fall needed after the previous rising edge
-     - -2.513
-     - -1.568
-     - -1.075
+     - -2.492
+     - -1.555
+     - -1.067
    * - ``spi_miso`` change after its launching edge, earliest
-     - 5.829
-     - 3.368
-     - 2.207
+     - 5.848
+     - 3.380
+     - 2.214
    * - ``spi_miso`` change after its launching edge, latest
-     - 6.642
-     - 4.048
-     - 2.761
+     - 6.664
+     - 4.062
+     - 2.769
    * - ``spi_miso`` driven or released after ``spi_cs_n`` changes, earliest
      - 2.657
      - 1.499
@@ -190,8 +190,8 @@ between frames.
 A negative hold means that the input may change that long before the edge.
 ``spi_cs_n`` reaches the frame logic as its asynchronous reset, so its two
 rows are the recovery and removal of that reset. Against the half-period
-budgets every SPI slack is at least 16.86 ns for setup and 0.716 ns for
-hold (run r09 a). At 20 MHz the master therefore has 43.4 ns after the
+budgets every SPI slack is at least 16.836 ns for setup and 0.708 ns for
+hold (run r13 b). At 20 MHz the master therefore has 43.3 ns after the
 launching edge for the board and its own setup, and ``spi_miso`` stays valid
 for 2.2 ns after the edge at which the master samples it. The master leaves
 one ``spi_sclk`` period between raising one part's ``spi_cs_n`` and lowering
@@ -321,7 +321,7 @@ and the pad ring from IOVDD and IOVSS at 3.3 V (3.0 to 3.6 V). Core supply
 pads stand only on the north, west and east edges, and the south edge holds
 two I/O supply pairs among the bus pads.
 
-.. list-table:: Supply pads of run r09 a (edge and index as in :doc:`pinout`)
+.. list-table:: Supply pads of run r13 b (edge and index as in :doc:`pinout`)
    :header-rows: 1
    :widths: 12 10 26 52
 
@@ -347,13 +347,13 @@ two I/O supply pairs among the bus pads.
      - south 0, south 35, north 6, north 14
 
 Power is taken at the typical corner (1.2 V, 25 C, pad ring at 3.3 V) with
-the activity of two bench runs on the final netlist of run r09 a.
+the activity of two bench runs on the final netlist of run r13 b.
 ``+test=virus`` is the power-virus load: every channel toggles at every
 instant, every glitch comparator fires and the drain streams the whole
 time, but the sample words stay constant. ``+test=virus_data`` is the
 heavy-data load, in which the data path and the sample pads switch as well.
 
-.. list-table:: Power at the two heavy loads, run r09 a (mW)
+.. list-table:: Power at the two heavy loads, run r13 b (mW)
    :header-rows: 1
    :widths: 30 14 14 14 28
 
@@ -363,30 +363,29 @@ heavy-data load, in which the data path and the sample pads switch as well.
      - Total
      - Source
    * - ``+test=virus``
-     - 28.29
+     - 28.30
      - 34.32
-     - 62.61
+     - 62.62
      - sign-off power run
    * - ``+test=virus``
-     - 28.55
+     - 28.57
      - 34.3
      - 62.9
      - ``make ir-map``
    * - ``+test=virus_data``
-     - 39.58
+     - 39.60
      - 62.5
      - 102.1
      - ``make ir-map``
 
-The sign-off row and the core figures of ``make ir-map`` are those of the
-run record of r09 (Driver sizing in the second ECO round, section Power, IR
-and the project's own checks). The core and banks therefore draw about
+The sign-off row and the figures of ``make ir-map`` are those of run r13 b
+(run record Release 1.0). The core and banks therefore draw about
 23.6 mA from VDD at the virus load and 33.0 mA at the heavy-data load. The analysis does not split the pads'
 power between VDD and IOVDD. The banks' share (2.28 mW at the virus load)
 rests on the typical view of the SRAM macro alone and is an estimate. The
 static drop of the grid at these loads, with the IR maps of the first and
 final grids, is given in :doc:`plan`, section Power grid. At the virus
-power the sign-off's solution of run r09 a drops 1.527 mV on VDD and
+power the sign-off's solution of run r13 b drops 1.527 mV on VDD and
 1.704 mV on VSS (0.127% and 0.142% of 1.2 V), against the 1.6% that applies
 there.
 
@@ -398,7 +397,7 @@ Full scan covers all 4,025 flops in five chains, each on one clock. With
 every clock runs at 50 ns and every flop takes its data on the rising edge.
 ``scan_en`` enters at east 2.
 
-.. list-table:: Scan chains of run r09 a
+.. list-table:: Scan chains of run r13 b
    :header-rows: 1
    :widths: 8 12 10 17 17 36
 
@@ -460,7 +459,7 @@ each way, with 5 pF on ``scan_out``. The scan simulations of the final
 netlist (``make scan-final``) change ``scan_in`` after the falling edge, read
 ``scan_out`` before the rising edge, and in capture lower ``scan_en`` while
 every clock is low and then give each domain one rising edge in turn. In run
-r09 a they passed shift 25 of 25, capture 16 of 16 and capture with reset
+r13 b they passed shift 25 of 25, capture 16 of 16 and capture with reset
 32 of 32.
 
 Figures
@@ -477,7 +476,7 @@ another run on the command line, for example::
 
    make integration-figures FIGURES_ODB=DIR/final.odb FIGURES_SIGNOFF=SIGNOFF \
      FIGURES_SPEF_DIR=SIGNOFF/parasitics FIGURES_CHAINS=DIR/scan_chains.txt \
-     FIGURES_IR_MAP=IR/summary.txt FIGURES_RUN="r09 a"
+     FIGURES_IR_MAP=IR/summary.txt FIGURES_RUN="r13 b"
 
 where ``SIGNOFF`` is the output folder of a whole ``signoff run`` on that
 database and ``IR`` that of ``make ir-map``. Without them the target reads

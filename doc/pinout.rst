@@ -13,7 +13,7 @@ after their net and their edge.
 
 ``make check-pinout`` reads the pads of the final database in order along
 each edge and compares edge, index, pad, signal, cell and direction with this
-table. On the final layout of run r09 a all 79 pads match.
+table. On the final layouts of runs r09 a and r13 b all 79 pads match.
 
 =====  =====  ====================  ===============  ==========================  ================  =================================
 Edge   Index  Pad                   Signal           Cell                        Direction         Function

@@ -362,13 +362,15 @@ cells, run r09 a 43 um\ :sup:`2`).
      - the rows of the channel are derived with them
    * - SRAM channel density
      - at most 51%
-     - 50.4% routed clean in runs r08 a and r09 a (50.3% in r07 a). A 40 um
+     - 50.5% routed clean in runs r11 a and r13 b, 50.4% in r08 a and r09 a
+       (50.3% in r07 a). A 40 um
        channel has failed global routing on this kit, and 2,468 repeaters in
        the channel kept global routing in overflow after 30 rounds (run
        r04 c).
    * - utilization
      - at most 58%
-     - 57.6% routed clean in runs r08 a and r09 a (57.5% in r07 a), with no
+     - 57.6% routed clean in runs r08 a, r09 a, r11 a and r13 b (57.5% in
+       r07 a), with no
        overflow and no DRC violation in the kit's main and density decks
    * - scan flops and chains
      - every flop a scan flop, five chains
@@ -461,14 +463,14 @@ supply pads. Each map's colour scale runs from 0 to its own worst drop, and
 its title gives the power of the core and banks that it was solved at. The
 first grid is that of run r06 b, the first full pass, whose grid had not
 changed since the first placement. The pad straps were laid as fingers in
-run r07, and the final grid is that of run r09 a.
+run r07, and the final grid is that of run r13 b, the release run.
 
 The specification's limit is 2% per rail at 1.25 times the virus power.
 Static drop is proportional to the current, so a drop d at the virus power P
 becomes 1.25 d at 1.25 P, and 2% at 1.25 P is 2% / 1.25 = 1.6% at P. The
 sign-off solves the grid at P itself and holds it to 1.6%. The table gives
 each drop at P and, scaled by 1.25, against 2%. The final grid's sign-off
-figures are those of ``make integration-figures`` on run r09 a, and the
+figures are those of ``make integration-figures`` on run r13 b, and the
 first grid's come from the run record of r06 (First full pass, section Power
 and IR). The drops at the bank supply pins rest on the typical view of the
 SRAM macro alone and are estimates.
@@ -479,13 +481,13 @@ SRAM macro alone and are estimates.
 
    * - Figure
      - First grid, run r06 b
-     - Final grid, run r09 a
+     - Final grid, run r13 b
    * - virus power P, core and banks, sign-off
      - 25.26 mW
-     - 28.29 mW
+     - 28.30 mW
    * - 1.25 P
      - 31.58 mW
-     - 35.37 mW
+     - 35.38 mW
    * - worst drop, sign-off, VDD and VSS
      - 0.11%, 0.12%
      - 1.527 mV (0.127%), 1.704 mV (0.142%)
@@ -497,7 +499,7 @@ SRAM macro alone and are estimates.
      - 1.105 mV (0.092%), 1.190 mV (0.099%), estimates
    * - virus power, core and banks, ``make ir-map``
      - 25.50 mW
-     - 28.55 mW
+     - 28.57 mW
    * - worst drop, ``make ir-map``, VDD and VSS
      - 2.28 mV (0.190%), 2.13 mV (0.177%)
      - 2.39 mV (0.200%), 2.70 mV (0.225%)
@@ -506,18 +508,18 @@ SRAM macro alone and are estimates.
      - 0.250%, 0.281%
    * - worst drop at the bank supply pins, ``make ir-map``, VDD and VSS
      - 0.76 mV, 0.68 mV, estimates
-     - 0.86 mV, 0.78 mV, estimates
+     - 0.87 mV, 0.78 mV, estimates
 
 ``make ir-map`` gives higher drops than the sign-off. The two differ in where
 they feed each rail (the pad straps at the ring against the bond pads) and
 in the activity (the project's own simulation of the netlist against the
 sign-off's), and which of the two makes the difference was not measured.
 The heavy-data load ``+test=virus_data`` draws 1.43 times ``make ir-map``'s
-virus power in run r06 b (36.53 mW) and 1.39 times in run r09 a
-(39.58 mW), so more than 1.25 times. Its drop is held to 1.6% as well, which
+virus power in run r06 b (36.53 mW) and 1.39 times in run r13 b
+(39.60 mW), so more than 1.25 times. Its drop is held to 1.6% as well, which
 is stricter than the specification at that power. It reaches 0.247% on VDD
 and 0.229% on VSS in run r06 b, with 1.09 and 1.04 mV at the bank pins, and
-0.256% and 0.298% in run r09 a, with 1.20 and 1.15 mV at the bank pins
+0.256% and 0.298% in run r13 b, with 1.20 and 1.15 mV at the bank pins
 (estimates).
 
 .. figure:: ../runs/r06_ir_virus_VDD.png
@@ -532,16 +534,16 @@ and 0.229% on VSS in run r06 b, with 1.09 and 1.04 mV at the bank pins, and
    First grid, run r06 b: VSS at 25.5 mW in the core and banks, worst drop
    2.13 mV.
 
-.. figure:: ../runs/r09_ir_virus_VDD.png
+.. figure:: ../runs/r13_ir_virus_VDD.png
    :width: 100%
 
-   Final grid, run r09 a: VDD at 28.6 mW in the core and banks, worst drop
+   Final grid, run r13 b: VDD at 28.6 mW in the core and banks, worst drop
    2.39 mV.
 
-.. figure:: ../runs/r09_ir_virus_VSS.png
+.. figure:: ../runs/r13_ir_virus_VSS.png
    :width: 100%
 
-   Final grid, run r09 a: VSS at 28.6 mW in the core and banks, worst drop
+   Final grid, run r13 b: VSS at 28.6 mW in the core and banks, worst drop
    2.70 mV.
 
 Timing budget

@@ -96,6 +96,38 @@ the run did not produce.
      - 0
      - 0 (kit's main and density decks; extra rules not run)
      - 485,083 final
+   * - r11_closure (a)
+     - whole ``make signoff`` from an empty build
+     - +0.114
+     - 0
+     - +0.045
+     - 0
+     - 0 (kit's main and density decks; extra rules not run)
+     - 485,490 final
+   * - r11_closure (b)
+     - second ECO round mended, timing, electrical and clock groups
+     - +0.118
+     - 0
+     - +0.045
+     - -
+     - -
+     - -
+   * - r13_release_1_0 (a)
+     - whole ``make signoff`` from an empty build, stopped after the sign-off's timing groups
+     - -0.003
+     - -0.003
+     - -
+     - 0
+     - not ended
+     - -
+   * - r13_release_1_0 (b)
+     - second ECO round again at a setup margin of 0.12 ns, GDS, whole ``make signoff`` and ``make handoff``; release 1.0
+     - +0.113
+     - 0
+     - +0.025
+     - 0
+     - 0 (kit's main and density decks); extra rules 1, 2, 3, 5 clean, 0 and 4 not ended
+     - 485,708 final
 
 Records of runs that built no flow stage, and so have no row above:
 r10_logic_band (figures of the r09 a layout that decide the logic band's

@@ -2,48 +2,67 @@
 
 Baluster-TCF is a 16-channel timing-capture chip for a benchtop logic analyzer, in IHP SG13G2. It samples each channel at 200 MS/s on a 100 MHz source-synchronous bus, removes each channel's calibrated skew, flags pulses narrower than the programmed sample period, and stores a 64-bit record for every 5 ns instant at which some channel changes. Records wait in a 2,048-entry buffer of eight 256x64 SRAM banks and leave on an 8-bit source-synchronous bus; an SPI port reaches the registers and starts the memory BIST. The core runs at 133 MHz. The chip is one flat level, `tcf_chip`: 79 pads, the core `tcf_core` and the eight banks.
 
-![tcf_chip routed](runs/r09_eco_driver_sizing.png)
+![tcf_chip, release 1.0, run r13 b](runs/r13_release_1_0.png)
 
-The design is **not signed off**. It has been taken through routing, two ECO rounds, GDS with seal ring and fill, and the whole `signoff run` in every mode, `drc` included. Setup, hold, recovery and removal are met in every mode at every corner. The last whole run (r09 a) ended `SIGNOFF OPEN tcf_chip (not signed off): 27 passed; open: routing, clocks, electrical`, every miss on the pending list. RTL freeze is declared below. The figures come from commit "Second ECO round grows the drivers of slew and load misses" (run r09 a).
+**Release 1.0** is the commit on main titled "Release 1.0: sign-off and hand-off of run r13 b"; its figures come from run r13 b: a clean checkout of commit 78b0551 built from an empty `build/` at 8 threads (run r13 a), then moved to commit af306a5, which changes only the second ECO round's setup margin, so that `make signoff` redid that round and the GDS. The release commit differs from af306a5 only in documents and run records. The design is **not signed off**: the release run ended `SIGNOFF OPEN tcf_chip (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record`. The only miss is the sign-off's top_layer row, which starts with 'tool:' (see below); every other group of `signoff run`, in every mode and at every corner, passes, and so do the project's own checks (`own checks: 13 passed, 0 failed`).
 
 ## Targets and results
 
-Figures come from the run named in the last column; runs/ holds each record.
+Figures come from run r13 b unless the last column names another run; runs/ holds each record.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bench on RTL, 12 runs | all pass | 12 of 12 pass | r09 a, signoff `bench` |
-| Bench on the synthesized and final netlists | all pass | 24 of 24 pass | r09 a, signoff `gatesim` |
+| Bench on RTL, 12 runs | all pass | 12 of 12 pass | signoff `bench` |
+| Rules where requests meet, one directed test a row | every row | 20 of 20 rows driven to their outcome | r12 a, bench `MEET` lines |
+| Bench on the synthesized and final netlists | all pass | 24 of 24 pass | signoff `gatesim` |
 | Sample words accepted | 100% | 100.0% | `+test=virus` |
 | Drain clocks per record | at most 8 | 8.000 | `+test=virus` |
 | Records per word, virus load | at least 2 | 2.000 | `+test=virus` |
 | Line and branch coverage | 90% | 99.6% lines, 99.5% branches | signoff `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | signoff `mutants` |
-| Planned size | about 15,000 cells, corrected after the first synthesis (r01) from an estimate of 29,000; ceiling 30,000 | 14,098 cells | r09 a, signoff `size` |
-| Die area, outline fixed at RTL freeze | 4,435.00 x 1,319.22 um (5,850,741 um2) | 5,850,741 um2 | r09 a, signoff `size` |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; survivors 2 and 107 proved unobservable (`make proofs`), 30 open | signoff `mutants`, r12 a |
+| Planned size | about 15,000 cells, corrected after the first synthesis (r01) from an estimate of 29,000; ceiling 30,000 | 14,098 cells | signoff `size` |
+| Die area, outline fixed at RTL freeze | 4,435.00 x 1,319.22 um (5,850,741 um2) | 5,850,741 um2 | signoff `goals` |
 | Utilization at placement | 52% | 52.9% | frozen RTL, floorplan check |
-| Setup, slow corner, func and bist | 0 ns | +0.008 ns | r09 a, signoff `slack` |
-| Setup, shift | 0 ns | met | r09 a |
-| Hold, slow and fast corners, every mode | 0 ns | +0.044 ns at the fast corner, +0.125 ns at the slow | r09 a, signoff `slack` |
-| Recovery and removal | 0 ns | met (recovery +2.686 ns at the slow corner) | r09 a |
-| Clock skew per domain | 0.6 ns | core_clk 0.533 ns at slow, samp_clk 0.420, spi_sclk 0.284 | r09 a, `make check-clocks` |
-| Insertion delay from the pad | 3.5 ns | 3.146 ns | r09 a, `make check-clocks` |
-| Clock-pin slew at the typical corner | 150 ps | 153.6 ps on 2 of 4,025 pins (open) | r09 a, signoff `clocks` |
-| Static IR drop per rail at the virus power | 1.6% | 0.127% VDD, 0.142% VSS at 28.29 mW in the core and banks | r09 a, signoff `ir` |
-| Static IR drop at the higher of the two heavy workloads | 1.6% | 0.256% VDD, 0.298% VSS at 39.58 mW (`virus_data`) | r09 a, `make ir-map` |
-| TopMetal2 spacing (TM2.bR) | none under 5 um | none | r09 a, `make check-tm2` |
-| LVS | clean | 26 of 26 | r09 a, signoff `lvs` |
-| DRC, the kit's main and density decks | clean | clean (935 Pad.fR markers where a bond pad meets its I/O cell, which the tool notes and does not count) | r09 a, signoff `drc` |
-| DRC, the kit's extra rules | clean | not run in sign-off (`extra_rules = false`, as at a release over 10,000 cells); on the r06 GDS (a drc run of 10,726 s with them): Slt.c 9 on the pad straps (since laid as fingers of at most 25 um, not checked again), every other extra rule clean | r06, `signoff run --only drc` (open) |
-| Router's checker, opens, shorts | none | none | r09 a, signoff `routing` |
-| Scan chains, shift, capture and four-state on the final netlist | pass | shift 25 of 25, capture 16 of 16, capture with reset 32 of 32, four-state 11 of 11 | r09 a, `make scan-final` |
-| Memory BIST on the final netlist | passes every bank | passes (`+test=bist` in gatesim) | r09 a |
+| Utilization and SRAM channel density, final layout | at most 58% and 51% (plan, section Final layout) | 57.6%, 50.5% | `make check-floorplan-final` |
+| Setup, slow corner, func and bist | 0 ns | +0.113 ns | signoff `slack` |
+| Setup, shift | 0 ns | met | signoff `slack` |
+| Hold, every mode | 0 ns | +0.025 ns at the fast corner, +0.123 ns at the slow | signoff `slack` |
+| Recovery and removal | 0 ns | met (recovery +2.805 ns at the slow corner) | signoff `slack` |
+| Slew, load and fanout | the kit's limits | met | signoff `electrical` |
+| Clock-pin slew at the typical corner | 150 ps | met on all 4,025 pins | signoff `clocks` |
+| Clock skew per domain | 0.6 ns | core_clk 0.563 ns at the slow corner (0.361 at the fast), samp_clk 0.467, spi_sclk 0.281 | `make check-clocks` |
+| Insertion delay from the pad | 3.5 ns | 3.152 ns (core_clk, slow corner) | `make check-clocks` |
+| Static IR drop per rail at the virus power | 1.6% (2% at 1.25 times the virus power) | 0.127% VDD, 0.142% VSS at 28.30 mW in the core and banks (0.159% and 0.178% at 1.25 times that power) | signoff `ir` |
+| Static IR drop at the higher of the two heavy workloads | 1.6% | 0.256% VDD, 0.298% VSS at 39.60 mW (`virus_data`) | `make ir-map` |
+| TopMetal2 spacing (TM2.bR) | none under 5 um | none | `make check-tm2` |
+| Signal wires above Metal5 | none | none (stands in for the sign-off's top_layer row) | `make check-top-layer` |
+| LVS | clean | 26 of 26 | signoff `lvs` |
+| DRC, the kit's main and density decks | clean | clean (935 Pad.fR markers where a bond pad meets its I/O cell, which the tool notes and does not count) | signoff `drc` |
+| DRC, the kit's extra rules | clean | no marker in the four extra decks that have ended (1, 2, 3 and 5) on the release GDS and on that of run r11 b; decks 0 and 4, which run flat on one thread for about three hours, had not ended at this commit (open) | r13 b and r11 b, `signoff run signoff/tcf_chip_drc.toml --only drc` |
+| Antenna, the kit's deck and the stricter one | clean | clean; no marker in the 31 rules of the stricter deck | signoff `antenna`, `make antenna-strict` |
+| Router's checker, opens, shorts | none | none | signoff `routing` |
+| Scan chains, shift, capture and four-state on the final netlist | pass | shift 25 of 25, capture 16 of 16, capture with reset 32 of 32, reset glitch 1,092 of 1,092, four-state 11 of 11; the broken chain, the unreset flop and the glitching reset mux are rejected | `make scan-final` |
+| Memory BIST on the final netlist | passes every bank | passes (`+test=bist` in gatesim) | signoff `gatesim` |
+| Pinout against the pad ring | every pad | 79 of 79 pads match doc/pinout.rst | `make check-pinout` |
+| Hand-off views read back | every view | every view read back (GDS, LEF, Liberty of three corners, two netlists, SPEF of three corners, SDC of three modes); the Liberty views' port errors are listed below | `make handoff` |
 
 ## What is closed and what is open
 
-Closed: the specification (doc/), the reference model and the self-checking top-level testbench (tb/), the RTL of every unit of the architecture (frozen, see below), the constraints of the modes `func`, `shift` and `bist` (constraints/), the flow from synthesis through scan, the clock trees, global and detailed routing, two ECO rounds and the GDS with seal ring and fill, the floorplan and scan check, the clock skew and insertion check, the TopMetal2 spacing check, the IR maps at both heavy workloads, the scan simulations of the final netlist, and the Murphi models of the FIFO reset handshake and the record buffer pipeline (model/). The whole `signoff run` has completed on the routed GDS in every mode, `drc` included (r07 a, r08 a, r09 a), and setup, hold, recovery and removal are closed (r08 a, r09 a).
+Closed: the specification (doc/), the reference model and the self-checking top-level testbench (tb/), the RTL of every unit of the architecture (frozen, see below), the constraints of the modes `func`, `shift` and `bist` (constraints/), the flow from synthesis through scan, clock trees, routing, two ECO rounds and the GDS with seal ring and fill, built from an empty `build/` in one `make signoff` (r11 a, r13 a), the floorplan checks on the placed and final layouts, the clock skew and insertion check, the TopMetal2 spacing check, the check of signal wires above Metal5, the stricter antenna deck, the IR maps at both heavy workloads, the scan simulations of the final netlist, the pinout check, the hand-off views (`make handoff`), the integration notes (doc/integration.rst), the proofs of two mutant survivors and the Murphi models of the FIFO reset handshake and the record buffer pipeline (model/). Setup, hold, recovery, removal, slew, load and clock-pin slew are met in every mode at every corner on the sign-off's own parasitics.
 
-Open, each with its figure in signoff/pending: 2 slew pins at the slow corner behind an `o21ai_1` that the kit has in no larger size, clock-pin slew on 2 pins at the typical corner (153.6 ps), and utilization and SRAM channel density on the final layout against the placement targets. The kit's extra DRC rules are left out of sign-off, since with them the drc group took 10,726 s on this die (r06 GDS, where only Slt.c on the pad straps failed); they have not been run on the final GDS, and this is open too. The sign-off counts the pads' own TopMetal2 pins onto their bond pads, which are the ports' pins, as signal routing above Metal5; that row starts with 'tool:' (tried again under signoff 1.6d), and the router's layer range of Metal2 to Metal5, which the floorplan check holds, stands in for it. The logic band is not yet spread one slice per channel as the plan lays it out. Four mutants survive (see runs/r06_first_full_pass.rst).
+Open, and why:
+
+- The sign-off's top_layer row (signoff/pending) starts with 'tool:': the command counts every port shape above Metal5, and the ports of this padded chip are its TopMetal2 bond pads, so all 61 signal pads count as routing on TopMetal2. `make check-top-layer` stands in for it: it reads the wires and vias of every signal net of the final database and fails on any above Metal5 (none in r13 b), and it rejects its two bad cases. Tried again under signoff 1.6d in runs r07 a, r08 a, r09 a, r11 a, r13 a and r13 b.
+- The kit's extra DRC rules: the drc group with them (signoff/tcf_chip_drc.toml, its own output folder) runs on the release GDS and on that of run r11 b; decks 1, 2, 3 and 5 ended with no marker, and decks 0 and 4 (front-end and latch-up rules, flat on one thread, 10,726 s in r06) had not ended when this commit was made. Day-to-day runs keep `extra_rules = false`, as the command allows over 10,000 cells.
+- Mutant 30 (the sample FIFO's write acknowledge without reset) survives. Its proof (`make proofs`) shows it visible at the capture unit's ports after a legal sequence of resets: the sample link opens while the original's is still shut. At the chip's pins only `STATUS.sample_link_up` could show it, within that window, and no test of the bench catches it (run record r12).
+- The saturation of `DROPPED` at 0xFFFF is not reached by the bench (two lines and one branch of tcf_drain).
+- Hold at the fast corner is +0.025 ns on the sign-off's parasitics, under the 0.05 ns that the ECO rounds aim at in their own sessions.
+- Timing against the kit's own Liberty files (revision 0.1.4 in its `libs.ref`) rather than the flow's (0.1.3), which the sign-off reads: run r10 a read a worst setup slack of -0.167 ns on the r09 a layout with the 0.1.4 files; not closed at that revision.
+- The Liberty views of the hand-off model the ports only: the port-level `set_max_delay` from `spi_cs_n` to `spi_miso` of the constraints is not in them (the Liberty view reads -6.9 ns there at the slow corner against +43.1 ns on the database), and their input checks carry no derates (run record r13, section Hand-off views).
+- Two clean builds of one commit are not the same layout: placement, clock trees and routing match, but the first ECO round's incremental detailed route diverges at track assignment at 8 threads (run record r11), so r11 a and r13 a, and their figures, differ.
+- The SPEF of the hand-off reads 301 of 24,259 drivers without parasitics; which drivers they are was not examined.
+- The final-layout ceilings of 58% utilization and 51% channel density are the highest figures that routing has met (plan, section Final layout), not limits shown to route with margin.
+- The lock check applies only where the customer's locked limits lie beside the checkout, so it did not apply in the clean checkouts of r11 a, r13 a and r13 b; it passed in the work tree (r12 a).
 
 ## RTL freeze
 
@@ -55,7 +74,7 @@ The project needs the machine's sign-off command `signoff`, which is the project
 
 ## Use
 
-The test command is `make ci`. It runs the unit benches, the sign-off's lock, design, bench, mutants and coverage checks on RTL, the flow through global placement with its constraint, macro and supply checks, the early sign-off run on the placed database, and the floorplan and scan check with its bad cases. It ends with a line `ci: N passed, M failed`.
+The test command is `make ci`. It runs the unit benches, the sign-off's lock, design, bench, mutants and coverage checks on RTL, the bench's count of the rules where requests meet with its bad case (`make test-meet`), the flow through global placement with its constraint, macro and supply checks, the early sign-off run on the placed database, and the floorplan and scan check with its bad cases. It ends with a line `ci: N passed, M failed`.
 
 | Target | Does |
 |---|---|
@@ -84,7 +103,7 @@ The test command is `make ci`. It runs the unit benches, the sign-off's lock, de
 
 `build/` is the work area; nothing in it is committed.
 
-runs/signoff.csv is written by `signoff run signoff/tcf_chip.toml --record` (last in run r08 r) and committed as the sign-off wrote it; its `record` check holds each later run's main figures to it. After a change that moves them, run with `--record` again and commit the file.
+runs/signoff.csv is written by `signoff run signoff/tcf_chip.toml --record` (last in run r13 b) and committed as the sign-off wrote it; its `record` check holds each later run's main figures to it. After a change that moves them, run with `--record` again and commit the file.
 
 ## Layout of the repository
 
@@ -93,6 +112,8 @@ runs/signoff.csv is written by `signoff run signoff/tcf_chip.toml --record` (las
 | rtl/ | Verilog, one module per file |
 | tb/ | reference model and top-level testbench |
 | tests/unit/, tests/scan/, tests/power/ | unit benches; scan shift, capture and four-state netlist simulations; netlist activity for the IR maps |
+| tests/formal/ | proof harnesses of the mutants that no port shows (`make proofs`) |
+| tests/bench/ | the bad case of the bench's count of the rules where requests meet (`make test-meet`) |
 | tests/cases/ | bad inputs that the project's own checks must reject |
 | constraints/ | SDC by mode |
 | flow/ | flow settings by stage and the Tcl scripts of each stage |
