@@ -110,7 +110,7 @@ the run did not produce.
      - 0
      - +0.045
      - -
-     - -
+     - 0 (drc group with the kit's extra rules)
      - -
    * - r13_release_1_0 (a)
      - whole ``make signoff`` from an empty build, stopped after the sign-off's timing groups

@@ -224,9 +224,10 @@ Not run, or open
 
 - The top_layer row of the sign-off ('tool:', signoff/pending);
   ``make check-top-layer`` stands in.
-- The kit's extra DRC rules: decks 1, 2, 3 and 5 ended with no marker on
-  this GDS and on that of r11 b; decks 0 and 4 had not ended when this
-  record was written.
+- The kit's extra DRC rules: on this GDS decks 1, 2, 3 and 5 ended with no
+  marker, and decks 0 and 4 had not ended when this record was written. On
+  the GDS of r11 b, built by the same flow, the whole drc group with the
+  extra rules passed (11,579 s, no marker).
 - Hold at the fast corner is +0.025 ns, under the 0.05 ns that the ECO
   round aims at in its own session. In this build the round split the leaf
   of ``record_rest``, whose listed pin was over 150 ps, and that leaf's

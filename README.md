@@ -38,7 +38,7 @@ Figures come from run r13 b unless the last column names another run; runs/ hold
 | Signal wires above Metal5 | none | none (stands in for the sign-off's top_layer row) | `make check-top-layer` |
 | LVS | clean | 26 of 26 | signoff `lvs` |
 | DRC, the kit's main and density decks | clean | clean (935 Pad.fR markers where a bond pad meets its I/O cell, which the tool notes and does not count) | signoff `drc` |
-| DRC, the kit's extra rules | clean | no marker in the four extra decks that have ended (1, 2, 3 and 5) on the release GDS and on that of run r11 b; decks 0 and 4, which run flat on one thread for about three hours, had not ended at this commit (open) | r13 b and r11 b, `signoff run signoff/tcf_chip_drc.toml --only drc` |
+| DRC, the kit's extra rules | clean | the drc group with every extra deck passes on the GDS of run r11 b, built by the same flow (11,579 s, no marker); on the release GDS decks 1, 2, 3 and 5 have no marker and decks 0 and 4 had not ended at this commit (open) | r11 b and r13 b, `signoff run signoff/tcf_chip_drc.toml --only drc` |
 | Antenna, the kit's deck and the stricter one | clean | clean; no marker in the 31 rules of the stricter deck | signoff `antenna`, `make antenna-strict` |
 | Router's checker, opens, shorts | none | none | signoff `routing` |
 | Scan chains, shift, capture and four-state on the final netlist | pass | shift 25 of 25, capture 16 of 16, capture with reset 32 of 32, reset glitch 1,092 of 1,092, four-state 11 of 11; the broken chain, the unreset flop and the glitching reset mux are rejected | `make scan-final` |
@@ -53,7 +53,7 @@ Closed: the specification (doc/), the reference model and the self-checking top-
 Open, and why:
 
 - The sign-off's top_layer row (signoff/pending) starts with 'tool:': the command counts every port shape above Metal5, and the ports of this padded chip are its TopMetal2 bond pads, so all 61 signal pads count as routing on TopMetal2. `make check-top-layer` stands in for it: it reads the wires and vias of every signal net of the final database and fails on any above Metal5 (none in r13 b), and it rejects its two bad cases. Tried again under signoff 1.6d in runs r07 a, r08 a, r09 a, r11 a, r13 a and r13 b.
-- The kit's extra DRC rules: the drc group with them (signoff/tcf_chip_drc.toml, its own output folder) runs on the release GDS and on that of run r11 b; decks 1, 2, 3 and 5 ended with no marker, and decks 0 and 4 (front-end and latch-up rules, flat on one thread, 10,726 s in r06) had not ended when this commit was made. Day-to-day runs keep `extra_rules = false`, as the command allows over 10,000 cells.
+- The kit's extra DRC rules: the drc group with them (signoff/tcf_chip_drc.toml, its own output folder) passed on the GDS of run r11 b, built by the same flow, in 11,579 s with no marker. On the release GDS itself decks 1, 2, 3 and 5 ended with no marker, and decks 0 and 4 (front-end and latch-up rules, flat on one thread) had not ended when this commit was made; since the two builds differ from the first ECO round on, that run stays open. Day-to-day runs keep `extra_rules = false`, as the command allows over 10,000 cells.
 - Mutant 30 (the sample FIFO's write acknowledge without reset) survives. Its proof (`make proofs`) shows it visible at the capture unit's ports after a legal sequence of resets: the sample link opens while the original's is still shut. At the chip's pins only `STATUS.sample_link_up` could show it, within that window, and no test of the bench catches it (run record r12).
 - The saturation of `DROPPED` at 0xFFFF is not reached by the bench (two lines and one branch of tcf_drain).
 - Hold at the fast corner is +0.025 ns on the sign-off's parasitics, under the 0.05 ns that the ECO rounds aim at in their own sessions.
