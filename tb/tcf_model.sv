@@ -84,7 +84,7 @@ module tcf_model;
 
   import tcf_model_pkg::*;
 
-  localparam int MAX_WORDS = 1 << 18;
+  localparam int MAX_WORDS = 1 << 20;
   localparam int SLOTS = 4;
   localparam int MAX_RECORDS = 1 << 17;
   localparam int RESOLVE_RECORDS = 8;

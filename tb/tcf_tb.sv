@@ -818,8 +818,9 @@ module tcf_tb;
       test_name = "smoke";
     if ($value$plusargs("seed=%d", seed))
       rng_state = seed * 32'h9E37_79B9 + 32'h1;
-    // the deskew run steps every channel through every delay tap
-    watchdog_us = test_name == "deskew" ? 3000 : 1000;
+    // the deskew run steps every channel through every delay tap, and
+    // reset_io loses over 65,535 records
+    watchdog_us = test_name == "deskew" ? 3000 : test_name == "reset_io" ? 12000 : 1000;
     fork
       begin
         #(watchdog_us * 1000.0);
@@ -2352,6 +2353,107 @@ module tcf_tb;
 
     rx_cut_allowed = 0;
     meet_enable_reset_sweep();
+    dropped_saturation();
+  endtask
+
+  // DROPPED up to 0xFFFF and past it
+
+  localparam int DROPPED_MAX = 65535;
+  localparam int LOSS_WORDS = 1000;
+
+  // io_rst_n at its minimum length, each pulse 32 samp_clk cycles after the
+  // last release, the longest that both FIFOs may take to open. The sample
+  // FIFO's state shows only in STATUS, so a pulse cannot follow any sooner.
+  task automatic loss_pulses(int pulses);
+    repeat (pulses) begin
+      io_reset_pulse(IO_RESET_NS);
+      repeat (32)
+        @(posedge samp_clk);
+      #1;
+    end
+  endtask
+
+  // One capture at two records per word nearly fills the buffer, and pulses
+  // then find the record FIFO full until the buffer is empty. A record that
+  // was neither sent nor cut was lost and must be counted, and a cut record
+  // may be counted or not.
+  task automatic loss_round(int words, string what, output int lost_low);
+    logic [15:0] fill;
+    logic [15:0] dropped;
+    logic [31:0] records;
+    bit drained;
+    int lost_high;
+    int low;
+    int high;
+    start_capture(0);
+    wait_words(30);
+    stimulus_toggle = 16'hFFFF;
+    wait_words(words);
+    stimulus_quiet();
+    wait_words(30);
+    // RECORDS holds still from the first pulse on, since capture stops and no
+    // channel changes, and FILL is read until it is 0 while the pulses go on
+    drained = 0;
+    fork
+      while (!drained)
+        loss_pulses(1);
+      begin
+        read_counter(REG_RECORDS_LO, records);
+        fill = 16'hFFFF;
+        while (fill != 0)
+          reg_read(REG_FILL, fill);
+        drained = 1;
+      end
+    join
+    while ($realtime - rx_last_time < 800.0 || rx_bytes != 0)
+      #100;
+    reg_read(REG_DROPPED, dropped);
+    lost_high = int'(records) - (rx_total - io_rx_base);
+    lost_low = lost_high - (rx_cut - io_cut_base);
+    low = lost_low < DROPPED_MAX ? lost_low : DROPPED_MAX;
+    high = lost_high < DROPPED_MAX ? lost_high : DROPPED_MAX;
+    if (int'(dropped) < low || int'(dropped) > high)
+      fail($sformatf("%s: DROPPED reads %0d, expected %0d to %0d (RECORDS %0d, sent %0d, cut %0d)", what,
+                     dropped, low, high, records, rx_total - io_rx_base, rx_cut - io_cut_base));
+    model.retire_all();
+  endtask
+
+  task automatic dropped_saturation();
+    int lost;
+    int rounds;
+    logic [15:0] dropped;
+    rx_cut_allowed = 1;
+    reg_write(REG_CTRL, 16'h0002);
+    io_rx_base = rx_total;
+    io_cut_base = rx_cut;
+    model.retire_all();
+
+    // rounds until more than 0xFFFF records are lost, then one more
+    lost = 0;
+    rounds = 0;
+    while (lost <= DROPPED_MAX) begin
+      loss_round(LOSS_WORDS, $sformatf("loss round %0d", rounds), lost);
+      rounds++;
+    end
+    info($sformatf("loss rounds: %0d records lost in %0d rounds", lost, rounds));
+    reg_expect(REG_DROPPED, 16'hFFFF, $sformatf("%0d records lost", lost));
+    loss_round(LOSS_WORDS, "loss past saturation", lost);
+    reg_expect(REG_DROPPED, 16'hFFFF, $sformatf("%0d records lost", lost));
+    reg_expect(REG_DROPPED, 16'hFFFF, "DROPPED read again");
+    counter_expect(REG_OVERRUN_LO, 0, "loss rounds");
+
+    // a clear returns the count to 0, and it counts again from there
+    reg_write(REG_CTRL, 16'h0002);
+    reg_expect(REG_DROPPED, 16'd0, "after a clear");
+    reg_expect(REG_FILL, 16'd0, "after a clear");
+    counter_expect(REG_RECORDS_LO, 0, "after a clear");
+    io_rx_base = rx_total;
+    io_cut_base = rx_cut;
+    loss_round(100, "loss after a clear", lost);
+    reg_read(REG_DROPPED, dropped);
+    if (dropped == 0 || dropped == 16'hFFFF)
+      fail($sformatf("loss after a clear: DROPPED reads %04h", dropped));
+    rx_cut_allowed = 0;
   endtask
 
   // resets at minimum length, alone and together, from random states
@@ -2493,6 +2595,39 @@ module tcf_tb;
       wait_link_up(32 * 10.0 + 2000.0, $sformatf("resets with samp_clk stopped, step %0d", step));
     end
     status_expect(1, 0, 1, 16'hFFFF, "resets with samp_clk stopped");
+
+    // io_rst_n while rst_n is low and samp_clk is stopped, after the samp_clk
+    // half has answered the core reset. After both releases samp_clk gives a
+    // few edges and stops again. The samp_clk half leaves reset on the second
+    // edge and sees the core half's flags on the fourth at the earliest. Its
+    // answer must then reach the core half and come back before the core half
+    // opens, so with five edges or fewer both links stay closed. A link that
+    // opens here used the answer from before io_rst_n.
+    for (int edges = 1; edges <= 5; edges++) begin
+      wait_link_up(5000.0, $sformatf("samp_clk stopped %0d edges after the resets", edges));
+      rst_n = 0;
+      model.registers_reset();
+      #100;
+      samp_run = 0;
+      wait (samp_parked);
+      io_rst_n = 0;
+      model.note_io_reset();
+      #(IO_RESET_NS);
+      rst_n = 1;
+      #100;
+      io_rst_n = 1;
+      #20;
+      samp_run = 1;
+      repeat (edges)
+        @(posedge samp_clk);
+      samp_run = 0;
+      wait (samp_parked);
+      #100;
+      status_expect(1, 0, 0, 16'hFFFF, $sformatf("samp_clk stopped %0d edges after the resets", edges));
+      samp_run = 1;
+    end
+    wait_link_up(32 * 10.0 + 2000.0, "samp_clk stopped after the resets");
+    status_expect(1, 0, 1, 16'hFFFF, "samp_clk stopped after the resets");
 
     rx_cut_allowed = 0;
     reg_write(REG_GLITCH_PERIOD, 16'd3);
