@@ -25,16 +25,103 @@ puts "handoff: $driving_cells set_driving_cell commands left out"
 set liberty $::env(TCF_LIBERTY)
 write_timing_model $liberty
 
+set file [open $liberty]
+set text [read $file]
+close $file
+
+# index of the brace that closes the group opened after start
+proc group_end { text start } {
+  set depth 0
+  for { set end [string first "\{" $text $start] } { $end < [string length $text] } { incr end } {
+    switch -- [string index $text $end] {
+      "\{" { incr depth }
+      "\}" { incr depth -1 }
+    }
+    if { $depth == 0 } {
+      return $end
+    }
+  }
+  error "group at $start of the liberty view does not close"
+}
+
+# write_timing_model sets the session's derates aside, so the checks that it
+# writes on the inputs would carry no on-chip variation. Each is measured
+# again here as the model measures it (data delay, clock latency and the
+# register's check), with the mode's derates, and written over the model's.
+# Paths under a set_max_delay (the resets) are not checks there and keep the
+# model's values.
+set checks {}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  foreach transition {rise fall} {
+    foreach delay {max min} {
+      foreach end [find_timing_paths -${transition}_from $port -path_delay $delay -group_path_count 100000 -endpoint_path_count 1] {
+        if { ![$end is_check] } {
+          continue
+        }
+        set start [lindex [get_property $end points] 0]
+        set data [expr { [$end data_arrival_time] * 1e9 - [get_property $start arrival] }]
+        set latency [expr { [$end target_clk_delay] * 1e9 }]
+        set margin [expr { [$end margin] * 1e9 }]
+        if { $delay == "max" } {
+          set value [expr { $data - $latency + $margin }]
+          set type setup
+        } else {
+          set value [expr { $latency - $data + $margin }]
+          set type hold
+        }
+        set clock [get_full_name [get_property [$end target_clk] sources]]
+        set edge [dict get {^ rising v falling} [[$end target_clk_edge] transition]]
+        set key [list $name $clock ${type}_$edge $transition]
+        if { ![dict exists $checks $key] || $value > [dict get $checks $key] } {
+          dict set checks $key $value
+        }
+      }
+    }
+  }
+}
+
+set written 0
+dict for {key value} $checks {
+  lassign $key name clock type transition
+  set pin [string first "pin(\"$name\")" $text]
+  if { $pin < 0 } {
+    error "$liberty has no pin $name"
+  }
+  set pin_end [group_end $text $pin]
+  set found 0
+  for { set start [string first "timing()" $text $pin] } { $start >= 0 && $start < $pin_end } \
+    { set start [string first "timing()" $text $start] } {
+    set end [group_end $text $start]
+    set group [string range $text $start $end]
+    if { [string first "related_pin : \"$clock\";" $group] >= 0 && [string first "timing_type : $type;" $group] >= 0 } {
+      set table [string first "${transition}_constraint(scalar)" $group]
+      set first [expr { [string first "values(\"" $group $table] + 8 }]
+      if { $table < 0 || $first < 8 } {
+        error "pin $name of $liberty has no $transition constraint of its $type check on $clock"
+      }
+      set last [expr { [string first "\"" $group $first] - 1 }]
+      set group [string replace $group $first $last [format %.5f $value]]
+      set text [string replace $text $start $end $group]
+      set end [expr { $start + [string length $group] - 1 }]
+      set pin_end [group_end $text $pin]
+      incr found
+    }
+    set start [expr { $end + 1 }]
+  }
+  if { $found != 1 } {
+    error "pin $name of $liberty has $found $type checks on $clock"
+  }
+  incr written
+}
+puts "handoff: $written input checks written with the derates"
+
 # write_timing_model relates a forwarded clock's output to that clock itself,
 # which a reader drops (STA-1212), so the top would see the clock without its
 # latency. The pin gets a combinational arc from its master clock's port
 # instead, with the delays measured here without derates, as the model's own.
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
-
-set file [open $liberty]
-set text [read $file]
-close $file
 
 foreach port [get_ports -filter "direction == output"] {
   set name [get_full_name $port]
@@ -60,16 +147,7 @@ foreach port [get_ports -filter "direction == output"] {
   if { $start < 0 } {
     error "$liberty has no pin $name"
   }
-  set depth 0
-  for { set end [string first "\{" $text $start] } { $end < [string length $text] } { incr end } {
-    switch -- [string index $text $end] {
-      "\{" { incr depth }
-      "\}" { incr depth -1 }
-    }
-    if { $depth == 0 } {
-      break
-    }
-  }
+  set end [group_end $text $start]
   if { ![regexp {index_1\("([^"]*)"\)} [string range $text $start $end] -> index] } {
     error "pin $name of $liberty has no load index"
   }

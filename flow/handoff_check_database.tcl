@@ -30,18 +30,54 @@ puts $record "database ports [llength [$block getBTerms]]"
 puts $record "database pads $pads"
 puts $record "database die [expr { [$die xMax] / double($micron) }] [expr { [$die yMax] / double($micron) }]"
 
-# spef view
+# spef view. Every net with wire must have parasitics. Drivers without them
+# are counted by kind: outputs on no net (the clock tree's dummy loads), pad
+# ring nets, which abutment joins without wire, and nets with no load
 set spef $::env(TCF_SPEF)
 read_view read_spef $spef
-with_output_to_variable annotation { report_parasitic_annotation }
-if { ![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] } {
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if { ![regexp {Found (\d+) unannotated drivers\.\n(.*)Found \d+ partially} $annotation -> unannotated names] } {
   error "no annotation figure after reading $spef"
 }
-set drivers [llength [get_pins -hierarchical * -filter "direction == output"]]
+set kinds {unconnected {} pad_ring {} unloaded {} routed {} unrouted {}}
+foreach name [split [string trim $names] \n] {
+  set name [string trim $name]
+  if { [get_ports -quiet $name] != "" } {
+    set net [[$block findBTerm $name] getNet]
+  } else {
+    set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+  }
+  if { $net == "NULL" } {
+    set kind unconnected
+  } elseif { [$net getWire] != "NULL" } {
+    set kind routed
+  } elseif { [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } {
+    set kind unloaded
+  } else {
+    set kind pad_ring
+    foreach pin [$net getITerms] {
+      if { ![regexp {^(PAD|COVER)} [[[$pin getInst] getMaster] getType]] } {
+        set kind unrouted
+      }
+    }
+  }
+  dict lappend kinds $kind $name
+}
+set routed 0
+foreach net [$block getNets] {
+  if { [$net getWire] != "NULL" && [$net getSigType] ni {POWER GROUND} } {
+    incr routed
+  }
+}
+set drivers [llength [get_pins -hierarchical * -filter "direction == output || direction == tristate"]]
 incr drivers [llength [all_inputs]]
-puts $record "spef $corner [file tail $spef]: $unannotated of $drivers drivers unannotated"
-if { $unannotated > 0.1 * $drivers } {
-  error "spef view $spef leaves $unannotated of $drivers drivers unannotated"
+set count [dict map {kind names} $kinds { llength $names }]
+puts $record "spef $corner [file tail $spef]: [expr { $routed - [dict get $count routed] }] of $routed routed nets annotated;\
+  $unannotated of $drivers drivers without parasitics: [dict get $count unconnected] on no net,\
+  [dict get $count pad_ring] on pad ring nets without wire, [dict get $count unloaded] with no load"
+set missing [concat [dict get $kinds routed] [dict get $kinds unrouted]]
+if { [llength $missing] > 0 } {
+  error "spef view $spef has no parasitics for [llength $missing] driven nets, among them [lrange $missing 0 9]"
 }
 
 # func sdc view
