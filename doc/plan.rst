@@ -546,6 +546,83 @@ and 0.229% on VSS in run r06 b, with 1.09 and 1.04 mV at the bank pins, and
    Final grid, run r13 b: VSS at 28.6 mW in the core and banks, worst drop
    2.70 mV.
 
+Libraries and corners
+---------------------
+
+The flow and the sign-off read one set of Liberty views, the kit's own. The
+standard cells are at revision 0.1.4 of November 2025 there, against 0.1.3 of
+June 2025 in the flow platform's copies. A block is signed off on the kit's
+current characterization, and the repairs of the flow must see the delays
+that the sign-off judges, so synthesis, placement, the clock trees, both ECO
+rounds, the project's own timing checks and the hand-off views all read the
+files below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Corner
+     - Standard cells
+     - Pad cells
+     - SRAM
+   * - slow
+     - ``sg13g2_stdcell_slow_1p08V_125C``
+     - ``sg13g2_io_slow_1p08V_3p0V_125C``
+     - ``..._slow_1p08V_125C``
+   * - typical
+     - ``sg13g2_stdcell_typ_1p20V_25C``
+     - ``sg13g2_io_typ_1p2V_3p3V_25C``
+     - ``..._typ_1p20V_25C``
+   * - fast
+     - ``sg13g2_stdcell_fast_1p32V_m40C``
+     - ``sg13g2_io_fast_1p32V_3p6V_m40C``
+     - ``..._fast_1p32V_m55C``
+
+The two sets differ as follows. The layout views that the flow reads are
+unchanged, so a database built on the older views needs no new route to be
+timed on the kit's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - View
+     - Difference, kit against flow platform
+   * - Standard-cell Liberty
+     - Delay and transition tables agree within 0.2%. Input capacitance is
+       now given as a range: 394 of 412 pin ranges changed, the upper end
+       11.6% above the old single value on average at the slow corner (up to
+       65%), the lower end 10% below it (down to 19% of it). Setup times
+       use the upper end, hold times the lower. Some setup and hold
+       constraint tables of the flip-flops moved by up to 13%, and the
+       power tables by up to 29%.
+   * - Pad-cell Liberty
+     - Timing unchanged. The kit marks the pad cells ``dont_use`` and
+       ``dont_touch`` and adds ``sg13g2_IOPadAnalog``.
+   * - SRAM Liberty
+     - One limit: ``max_capacitance`` of the data outputs reads 0.064 pF in
+       the kit, where the platform's copy gives the same figure as a string
+       in farads, which reads as a limit of 6.4e-14 pF.
+   * - Standard-cell LEF and GDS
+     - The LEF differs only in its bus-bit characters. The GDS is the same
+       file.
+   * - SRAM LEF and GDS
+     - The LEF is the same file. The GDS differs in its header and length.
+       The flow has always read the kit's copies of both.
+   * - Pad-cell LEF and GDS, technology LEF
+     - The pad GDS is the same file, and the kit's pad LEF adds a corner
+       site. The kit's technology LEF changes the
+       TopMetal1 track pitch, adds a spacing table on TopMetal2 and changes
+       the enclosures of the generated TopVia1 and TopVia2 arrays. The flow
+       keeps the platform's technology and pad LEF, whose vias the power
+       grid was drawn and checked with, and the sign-off's DRC judges the
+       GDS.
+
+On the release 1.0 database (run r13 b) the kit's views read a worst setup
+slack of -0.095 ns at the slow corner, where the older views read
++0.113 ns, and a worst hold slack of +0.012 ns at the fast corner, against
++0.025 ns (run r14 a). The loss follows the wider capacitance range.
+
 Timing budget
 -------------
 

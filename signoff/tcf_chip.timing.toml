@@ -12,18 +12,23 @@ sdc = ["constraints/tcf_chip_shift.sdc"]
 name = "bist"
 sdc = ["constraints/tcf_chip_bist.sdc"]
 
-# the kit corners, with the pad ring's Liberty for a 3.3 V i/o supply
+# the kit corners, with the kit's own Liberty views: standard cells and
+# banks from the folders that [vars] names, and the pad ring's cells for a
+# 3.3 V i/o supply
 
 [[corner]]
 name = "slow_1p08V_125C"
+lib = "$cells/sg13g2_stdcell_slow_1p08V_125C.lib"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
 
 [[corner]]
 name = "typ_1p20V_25C"
+lib = "$cells/sg13g2_stdcell_typ_1p20V_25C.lib"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
 
 [[corner]]
 name = "fast_1p32V_m40C"
+lib = "$cells/sg13g2_stdcell_fast_1p32V_m40C.lib"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 # shift keeps the functional port budgets

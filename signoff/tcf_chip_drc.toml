@@ -7,6 +7,8 @@ patience = 4
 # layout unless -D layout or -D dir names another
 [vars]
 layout = "final"
+cells = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib"
+banks = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib"
 dir = "build/tcf_chip"
 
 [files]
@@ -16,6 +18,7 @@ gds = "$dir/$layout.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+lib = { slow = "$banks/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$banks/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$banks/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
