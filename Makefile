@@ -112,11 +112,15 @@ include flow/eco.mk
 eco: $(OUT)/eco.odb
 
 $(STAMPS)/eco.sum: FORCE
-	$(call stamp,$(ECO_INPUTS),openroad -version)
+	$(call stamp,$(ECO_INPUTS),openroad -version; signoff --version)
+
+ROUTED_SPEF = $(abspath $(BUILD))/signoff/routed_parasitics/parasitics
 
 $(OUT)/eco.odb: $(OUT)/routed.odb $(STAMPS)/eco.sum
+	signoff run signoff/$(DESIGN).toml --only parasitics -D layout=routed --out $(BUILD)/signoff/routed_parasitics
 	cp $< $(ORFS_RESULTS)/5_route.odb
-	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	TCF_ECO_SPEF_SLOW=$(ROUTED_SPEF)/slow_1p08V_125C.spef TCF_ECO_SPEF_FAST=$(ROUTED_SPEF)/fast_1p32V_m40C.spef \
+	  $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	grep -E '^(worst slack|tns|eco:)' $(BUILD)/orfs/logs/ihp-sg13g2/$(DESIGN)/base/5_4_eco.log
 	cp $(ORFS_RESULTS)/eco.odb $@
 

@@ -24,7 +24,11 @@ export TCF_ECO_SINK_BUFFER = sg13g2_buf_8
 # 0.6 ns, then buffers of about 0.12 ns each at the slow corner, strong
 # enough to drive a leaf
 export TCF_ECO_BALANCE_CLOCKS = core_clk
-export TCF_ECO_BALANCE_WINDOW = 0.35
+# the window is less than the limit by what the round's own new route of
+# every net and the second round add: in run r14 b the round left the sinks
+# 0.381 ns apart on sign-off's parasitics of the routed database, and
+# sign-off's parasitics of the final one read 0.588 ns
+export TCF_ECO_BALANCE_WINDOW = 0.25
 export TCF_ECO_BALANCE_CELL = sg13g2_buf_4
 export TCF_ECO_BALANCE_STAGE = 0.12
 export TCF_ECO_BALANCE_COARSE_CELL = sg13g2_dlygate4sd3_1

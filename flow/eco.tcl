@@ -1,22 +1,25 @@
-# timing and electrical repair on the routed database, with parasitics
-# extracted from its own wires, then a new detailed route on the updated guides
+# timing and electrical repair on the routed database, against sign-off's
+# parasitics of its wires, then a new detailed route on the updated guides
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set ::clock_tree_built 1
 read_sdc $::env(TCF_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
 
+# sign-off's own parasitics of the routed database, one SPEF per corner: the
+# flow's extraction has one set of wire rules for every corner, and the
+# balance below read core_clk's heads from 2.725 to 3.097 ns on it where
+# sign-off read the sinks from 2.589 to 3.152 ns after both rounds (run r13 b)
 set block [ord::get_db_block]
-set spef $::env(RESULTS_DIR)/eco_before.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-read_spef $spef
+read_spef -corner slow $::env(TCF_ECO_SPEF_SLOW)
+read_spef -corner fast $::env(TCF_ECO_SPEF_FAST)
 
 # with both corners in one session the forwarded clock's latency mixes them,
-# which reads -3 ns of hold at the record outputs; their hold is set by the
-# fixed delay chains and judged one corner at a time after this step
-set_false_path -hold -to [get_ports {rec_d[*] rec_valid}]
+# which reads -3 ns of hold at the record outputs, and with a SPEF for each
+# corner -0.689 ns of setup at rec_valid, on which repair_timing spent the
+# round (run r14 b). Their timing is set by the fixed delay chains and judged
+# one corner at a time after this step
+set_false_path -to [get_ports {rec_d[*] rec_valid}]
 
 report_worst_slack -max
 report_worst_slack -min
@@ -96,8 +99,21 @@ puts "eco: wires of $removed nets removed"
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 global_connect
 
+# sums of what the router starts from and of its result, so that two builds
+# can be compared step by step: the clean builds of runs r11 a and r13 a
+# routed this step differently behind identical logs
+proc eco_sum { name file } {
+  puts "eco: $name sum [lindex [exec sha256sum $file] 0]"
+}
+write_def $::env(RESULTS_DIR)/eco_placed.def
+eco_sum placement $::env(RESULTS_DIR)/eco_placed.def
+write_guides $::env(RESULTS_DIR)/eco.guide
+eco_sum guides $::env(RESULTS_DIR)/eco.guide
+
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
   -verbose 1
+write_def $::env(RESULTS_DIR)/eco_routed.def
+eco_sum routing $::env(RESULTS_DIR)/eco_routed.def
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
@@ -107,6 +123,7 @@ check_antennas
 
 # written ahead of the extraction, which drops the router's patches
 orfs_write_db $::env(RESULTS_DIR)/eco.odb
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/eco_after.spef
 read_spef $::env(RESULTS_DIR)/eco_after.spef

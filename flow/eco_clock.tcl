@@ -219,7 +219,8 @@ proc eco_head { iterm } {
   return $iterm
 }
 
-# the latest arrival at each head of a domain, at the slowest corner loaded
+# the latest and the earliest arrival of the sinks below each head of a
+# domain, at the slowest corner loaded
 proc eco_heads { clock } {
   set heads [dict create]
   foreach pin [eco_clock_pins] {
@@ -234,11 +235,30 @@ proc eco_heads { clock } {
     }
     set arrival [get_property $pin arrival_max_rise]
     set head [eco_bank_head [eco_head [sta::sta_to_db_pin $pin]]]
-    if { ![dict exists $heads $head] || [dict get $heads $head] < $arrival } {
-      dict set heads $head $arrival
+    if { [dict exists $heads $head] } {
+      lassign [dict get $heads $head] late early
+      dict set heads $head [list [expr { max($late, $arrival) }] [expr { min($early, $arrival) }]]
+    } else {
+      dict set heads $head [list $arrival $arrival]
     }
   }
   return $heads
+}
+
+proc eco_latest { heads } {
+  set latest -1e9
+  foreach arrivals [dict values $heads] {
+    set latest [expr { max($latest, [lindex $arrivals 0]) }]
+  }
+  return $latest
+}
+
+proc eco_earliest { heads } {
+  set earliest 1e9
+  foreach arrivals [dict values $heads] {
+    set earliest [expr { min($earliest, [lindex $arrivals 1]) }]
+  }
+  return $earliest
 }
 
 # a bank's clock pin is no place for a delay chain: its new net ends inside
@@ -266,15 +286,28 @@ proc eco_movable { head } {
   return [expr { ![[[$head getInst] getMaster] isBlock] }]
 }
 
-# heads below the floor, by the net that feeds them: {head delay} pairs
-proc eco_needs { heads floor } {
+# heads with a sink below the floor, by the net that feeds them: {head
+# delay room} triples. Skew counts sinks, and the sinks below one gate
+# spread (run r13 b: 0.563 ns of skew between sinks after a balance of the
+# heads' latest sinks to a window of 0.35 ns), so a head is delayed until its
+# earliest sink meets the floor, but never past the room that its latest sink
+# has below the domain's latest
+proc eco_needs { heads floor latest } {
   set needs [dict create]
-  dict for {head arrival} $heads {
-    if { $arrival < $floor && [eco_movable $head] } {
-      dict lappend needs [[$head getNet] getName] [list $head [expr { $floor - $arrival }]]
+  dict for {head arrivals} $heads {
+    lassign $arrivals late early
+    set delay [expr { min($floor - $early, $latest - $late) }]
+    if { $early < $floor && $delay > 0 && [eco_movable $head] } {
+      dict lappend needs [[$head getNet] getName] [list $head $delay [expr { $latest - $late }]]
     }
   }
   return $needs
+}
+
+# fine stages for a head: enough to reach the floor, as long as the latest
+# sink stays within the room
+proc eco_stages { delay room stage } {
+  return [expr { min(int(ceil($delay / $stage)), int(floor($room / $stage))) }]
 }
 
 proc eco_members_centre { members } {
@@ -300,16 +333,16 @@ set fine_stage $::env(TCF_ECO_BALANCE_STAGE)
 set chains 0
 foreach clock $::env(TCF_ECO_BALANCE_CLOCKS) {
   set heads [eco_heads $clock]
-  set latest [tcl::mathfunc::max {*}[dict values $heads]]
+  set latest [eco_latest $heads]
   set floor [expr { $latest - $::env(TCF_ECO_BALANCE_WINDOW) }]
-  set needs [eco_needs $heads $floor]
+  set needs [eco_needs $heads $floor $latest]
   set coarse_cells 0
   set coarse_ends {}
   dict for {name members} $needs {
     set least 1e9
     set loads {}
     foreach member $members {
-      lassign $member head delay
+      lassign $member head delay room
       set least [expr { min($least, $delay) }]
       lappend loads $head
     }
@@ -328,21 +361,22 @@ foreach clock $::env(TCF_ECO_BALANCE_CLOCKS) {
   }
 
   set heads [eco_heads $clock]
-  set needs [eco_needs $heads $floor]
+  set needs [eco_needs $heads $floor $latest]
   set fine_cells 0
   set delayed 0
   dict for {name members} $needs {
     set depth 0
     foreach member $members {
-      set depth [expr { max($depth, int(ceil([lindex $member 1] / $fine_stage))) }]
+      lassign $member head delay room
+      set depth [expr { max($depth, [eco_stages $delay $room $fine_stage]) }]
     }
     lassign [eco_members_centre $members] x y
     set input [[lindex $members 0 0] getNet]
     for { set stage 1 } { $stage <= $depth } { incr stage } {
       set loads {}
       foreach member $members {
-        lassign $member head delay
-        if { int(ceil($delay / $fine_stage)) >= $stage } {
+        lassign $member head delay room
+        if { [eco_stages $delay $room $fine_stage] >= $stage } {
           lappend loads $head
         }
       }
@@ -370,7 +404,6 @@ foreach clock $::env(TCF_ECO_BALANCE_CLOCKS) {
     }
   }
   set heads [eco_heads $clock]
-  set early [tcl::mathfunc::min {*}[dict values $heads]]
-  puts [format "eco: balance of %s, latest %.3f ns, floor %.3f ns: %d delay gates, then %d buffers for %d heads; earliest head now %.3f ns" \
-    $clock $latest $floor $coarse_cells $fine_cells $delayed $early]
+  puts [format "eco: balance of %s, latest %.3f ns, floor %.3f ns: %d delay gates, then %d buffers for %d heads; sinks now %.3f to %.3f ns" \
+    $clock $latest $floor $coarse_cells $fine_cells $delayed [eco_earliest $heads] [eco_latest $heads]]
 }

@@ -9,6 +9,12 @@
 # the compressor, and sign-off read -0.003 ns there on the new wires, 0.068 ns
 # less; the margin is that loss and the 0.05 ns aimed at before
 export TCF_ECO_TIMING_SETUP_MARGIN = 0.12
+
+# hold likewise: in run r13 b the round repaired to +0.05 ns and sign-off
+# read +0.025 ns at the fast corner on record_rest[1]'s scan input once the
+# touched nets were routed again; the margin is the 0.05 ns aimed at and
+# that loss, rounded up
+export TCF_ECO_TIMING_HOLD_MARGIN = 0.08
 export TCF_ECO_TIMING_CLOCK_SLEW = 0.2
 
 # and 145 ps at the typical corner, read in a session of its own, against
@@ -20,6 +26,7 @@ export TCF_ECO_TIMING_CLOCK_SLEW_TYPICAL = 0.145
 # is searched 5% below the library's 2.507 ns at the slow corner, since run
 # r08 a left pins 0.3 ps over it
 export TCF_ECO_TIMING_SLEW_SEARCH = 2.38
+export TCF_ECO_TIMING_BUFFER = sg13g2_buf_4
 
 # routed capacitance per um of half-perimeter (pF), for the new buffers,
 # whose nets have no extracted wires in the round

@@ -173,7 +173,7 @@ for { set attempt 0 } { 1 } { incr attempt } {
 
 # then timing, while every other net still has sign-off's wires; buffer
 # removal is left out, since it crashed in its slew estimate on this design
-repair_timing -setup_margin $::env(TCF_ECO_TIMING_SETUP_MARGIN) -hold_margin $::env(TCF_ECO_HOLD_MARGIN) \
+repair_timing -setup_margin $::env(TCF_ECO_TIMING_SETUP_MARGIN) -hold_margin $::env(TCF_ECO_TIMING_HOLD_MARGIN) \
   -repair_tns 100 -skip_buffer_removal -verbose
 
 # each hold cell goes beside its sinks. repair_timing puts it by the driver,
@@ -311,7 +311,40 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $moved delay cells moved beside their sinks for their load"
 
+# a gate that is already its largest size drives its net through a buffer
+# beside it: in run r14 b two nand4_1 drove record buffer registers 170 um
+# away at 3.07 and 2.56 ns of slew, and the rounds could not grow them
+proc eco_buffer_output { inst name } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(TCF_ECO_TIMING_BUFFER)]
+  set net "NULL"
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+      set net [$iterm getNet]
+    }
+  }
+  if { $net == "NULL" || [llength [$net getBTerms]] > 0 } {
+    return 0
+  }
+  set buffer [odb::dbInst_create $block $master $name]
+  set box [$inst getBBox]
+  $buffer setLocation [$box xMax] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType [$net getSigType]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  return 1
+}
+
 set_max_transition $::env(TCF_ECO_TIMING_SLEW_SEARCH) [current_design]
+set output_buffers 0
 for { set round 0 } { $round < 3 } { incr round } {
   set drivers {}
   set names [eco_violator_pins]
@@ -337,9 +370,12 @@ for { set round 0 } { $round < 3 } { incr round } {
     } elseif { [string match sg13g2_dlygate* [[$inst getMaster] getName]] } {
       eco_beside_sinks $inst
       incr moved
+    } elseif { [eco_buffer_output $inst eco_output_buffer_$output_buffers] } {
+      incr output_buffers
+      incr grown
     }
   }
-  puts "eco: electrical round $round, [llength $names] pins over, $grown drivers grown, $moved delay cells moved beside their sinks"
+  puts "eco: electrical round $round, [llength $names] pins over, $grown drivers grown or buffered, $moved delay cells moved beside their sinks"
   if { $grown == 0 } {
     break
   }
