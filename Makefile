@@ -26,7 +26,7 @@ define stamp
 endef
 
 # the work area and the settings of reports, which no stage reads
-REPORT_SETTINGS = BUILD=% PICTURE_% SIGNOFF_% TIMING_% VIRUS_%
+REPORT_SETTINGS = BUILD=% OTHER=% PICTURE_% SIGNOFF_% TIMING_% VIRUS_%
 
 RTL = $(or $(VERILOG_FILES),$(sort $(wildcard rtl/*.v)))
 SDC = constraints/$(DESIGN)_flow.sdc constraints/$(DESIGN)_common.sdc
@@ -187,13 +187,43 @@ $(OUT)/final.gds: $(GDS_DIR)/$(DESIGN).gds
 $(OUT)/final.spef: $(GDS_DIR)/$(DESIGN).gds
 	cp $(ORFS_RESULTS)/6_final.spef $@
 
-# clock skew and insertion delay from the pad, every domain, mode and corner
-CLOCK_LIMITS = TCF_SKEW_LIMIT=0.6 TCF_INSERTION_LIMIT=3.5
+# a second build of the same commit from an empty build folder, given as
+# OTHER, must give the same final database and layout. The GDS is compared
+# by content, since its header holds the time at which it was written
+.PHONY: compare-build test-compare-build
+compare-build: $(OUT)/final.odb $(OUT)/final.gds
+	@test -n "$(OTHER)" || { echo "compare-build needs OTHER, the other build folder"; exit 1; }
+	sha256sum $(OUT)/final.odb $(OTHER)/$(DESIGN)/final.odb
+	cmp $(OUT)/final.odb $(OTHER)/$(DESIGN)/final.odb
+	strmcmp $(OUT)/final.gds $(OTHER)/$(DESIGN)/final.gds
+	@echo "PASS $(OTHER) has the same final database and GDS"
 
-check-clocks: $(OUT)/final.odb $(OUT)/final.spef
+# the two cases that it must reject: the database of the round before, and
+# the GDS before seal ring and fill
+COMPARE_CASE = $(BUILD)/compare_case
+test-compare-build: $(OUT)/final.odb $(OUT)/final.gds
+	@rm -rf $(COMPARE_CASE) && mkdir -p $(COMPARE_CASE)/database/$(DESIGN) $(COMPARE_CASE)/layout/$(DESIGN)
+	cp $(OUT)/eco_timing.odb $(COMPARE_CASE)/database/$(DESIGN)/final.odb
+	cp $(OUT)/final.gds $(COMPARE_CASE)/database/$(DESIGN)/final.gds
+	cp $(OUT)/final.odb $(COMPARE_CASE)/layout/$(DESIGN)/final.odb
+	cp $(ORFS_RESULTS)/6_final.gds $(COMPARE_CASE)/layout/$(DESIGN)/final.gds
+	@for case in database layout; do \
+	  if $(MAKE) --no-print-directory compare-build OTHER=$(COMPARE_CASE)/$$case > $(COMPARE_CASE)/$$case.log 2>&1; then \
+	    echo "FAIL a build with another $$case was accepted"; exit 1; fi; \
+	  echo "PASS a build with another $$case was rejected: $$(grep -m1 -E 'differ|ERROR' $(COMPARE_CASE)/$$case.log)"; \
+	done
+
+# clock skew and insertion delay from the pad, every domain, mode and corner,
+# on the sign-off's own parasitics of each corner
+CLOCK_LIMITS = TCF_SKEW_LIMIT=0.6 TCF_INSERTION_LIMIT=3.5
+FINAL_SPEF = $(BUILD)/signoff/final_parasitics/parasitics
+
+check-clocks: $(OUT)/final.odb
+	signoff run signoff/$(DESIGN).toml --only parasitics --out $(BUILD)/signoff/final_parasitics
 	@status=0; for mode in func shift bist; do for corner in slow fast; do \
 	  log=$(OUT)/check_clocks_$${mode}_$${corner}.log; \
-	  $(CLOCK_LIMITS) TCF_ROOT=$(CURDIR) TCF_DB=$< TCF_SPEF=$(OUT)/final.spef TCF_MODE=$$mode TCF_CORNER=$$corner \
+	  spef=$(FINAL_SPEF)/$$(case $$corner in slow) echo slow_1p08V_125C;; fast) echo fast_1p32V_m40C;; esac).spef; \
+	  $(CLOCK_LIMITS) TCF_ROOT=$(CURDIR) TCF_DB=$< TCF_SPEF=$$spef TCF_MODE=$$mode TCF_CORNER=$$corner \
 	    $(OPENROAD) flow/check_clocks.tcl > $$log 2>&1 || status=1; \
 	  grep -E '^(core_clk|samp_clk|spi_sclk|record|check-clocks)' $$log || { echo "check-clocks $$mode $$corner did not run"; status=1; }; \
 	done; done; exit $$status
