@@ -113,7 +113,9 @@ proc tcf_move_to_taps { loads taps } {
   }
 }
 
-# taps left without a load go, together with their buffer
+# taps left without a load go, together with their buffer, and so does each
+# buffer of the row above that drove only such taps (samp_clk_row_2_2 was
+# left as a buf_16 without a load in run r13 b)
 proc tcf_prune_taps { taps } {
   set kept {}
   foreach tap $taps {
@@ -122,12 +124,26 @@ proc tcf_prune_taps { taps } {
       lappend kept $tap
       continue
     }
-    set driver [[lindex [$net getITerms] 0] getInst]
-    set ::tcf_trunk_cells [lsearch -all -inline -not -exact $::tcf_trunk_cells $driver]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
+    tcf_remove_trunk_buffer [[lindex [$net getITerms] 0] getInst]
+  }
+  for { set removed 1 } { $removed } {} {
+    set removed 0
+    foreach driver $::tcf_trunk_cells {
+      set net [[$driver findITerm X] getNet]
+      if { $net != "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 } {
+        tcf_remove_trunk_buffer $driver
+        set removed 1
+      }
+    }
   }
   return $kept
+}
+
+proc tcf_remove_trunk_buffer { driver } {
+  set net [[$driver findITerm X] getNet]
+  set ::tcf_trunk_cells [lsearch -all -inline -not -exact $::tcf_trunk_cells $driver]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
 }
 
 # banks and their halos bound the logic band and the sram channel
