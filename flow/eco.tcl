@@ -55,7 +55,8 @@ for { set round 0 } { $round < 3 } { incr round } {
   set pins {}
   foreach path [find_timing_paths -path_delay min -group_path_count 2000 -slack_max $::env(TCF_ECO_HOLD_MARGIN)] {
     set pin [get_property $path endpoint]
-    if { [[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] } {
+    set db_pin [sta::sta_to_db_pin $pin]
+    if { $db_pin ne "NULL" && $db_pin ne "" && [[[$db_pin getInst] getMaster] isBlock] } {
       lappend pins $pin
     }
   }
