@@ -345,6 +345,7 @@ proc eco_buffer_output { inst name } {
 
 set_max_transition $::env(TCF_ECO_TIMING_SLEW_SEARCH) [current_design]
 set output_buffers 0
+set buffered {}
 for { set round 0 } { $round < 3 } { incr round } {
   set drivers {}
   set names [eco_violator_pins]
@@ -370,7 +371,10 @@ for { set round 0 } { $round < 3 } { incr round } {
     } elseif { [string match sg13g2_dlygate* [[$inst getMaster] getName]] } {
       eco_beside_sinks $inst
       incr moved
-    } elseif { [eco_buffer_output $inst eco_output_buffer_$output_buffers] } {
+    } elseif { [lsearch -exact $buffered $inst] < 0 && [eco_buffer_output $inst eco_output_buffer_$output_buffers] } {
+      # the driver's net keeps its extracted wire until it is routed again,
+      # so it reads over the limit in later rounds and is buffered once only
+      lappend buffered $inst
       incr output_buffers
       incr grown
     }
