@@ -126,11 +126,12 @@ $(OUT)/eco.odb: $(OUT)/routed.odb $(STAMPS)/eco.sum
 
 # a second round on the first round's database, against sign-off's own
 # parasitics of it, one SPEF per corner, with only the touched nets routed
-# again
+# again. It runs TCF_ECO_TIMING_PASSES times, each pass on the last one's
+# database and the sign-off's parasitics of it
 ECO_TIMING_INPUTS = $(SETUP) flow/eco.mk flow/eco_timing.mk flow/eco_timing.tcl flow/eco_clock_typical.tcl \
   flow/corner_views.tcl constraints/$(DESIGN)_func.sdc flow/post_detail_route.tcl
 include flow/eco_timing.mk
-ECO_SPEF = $(abspath $(BUILD))/signoff/eco_parasitics/parasitics
+ECO_LOGS = $(BUILD)/orfs/logs/ihp-sg13g2/$(DESIGN)/base
 
 eco-timing: $(OUT)/eco_timing.odb
 
@@ -138,16 +139,21 @@ $(STAMPS)/eco_timing.sum: FORCE
 	$(call stamp,$(ECO_TIMING_INPUTS),openroad -version; signoff --version)
 
 $(OUT)/eco_timing.odb: $(OUT)/eco.odb $(STAMPS)/eco_timing.sum
-	signoff run signoff/$(DESIGN).toml --only parasitics -D layout=eco --out $(BUILD)/signoff/eco_parasitics
-	TCF_ROOT=$(CURDIR) TCF_DB=$< TCF_SPEF=$(ECO_SPEF)/typ_1p20V_25C.spef TCF_LIST=$(OUT)/eco_clock_typical.txt \
-	  $(OPENROAD) flow/eco_clock_typical.tcl > $(OUT)/eco_clock_typical.log 2>&1 || { tail -5 $(OUT)/eco_clock_typical.log; exit 1; }
-	grep '^eco:' $(OUT)/eco_clock_typical.log
-	cp $< $(ORFS_RESULTS)/5_route.odb
-	TCF_ECO_SPEF_SLOW=$(ECO_SPEF)/slow_1p08V_125C.spef TCF_ECO_SPEF_FAST=$(ECO_SPEF)/fast_1p32V_m40C.spef \
-	  TCF_ECO_CLOCK_TYPICAL=$(abspath $(OUT))/eco_clock_typical.txt \
-	  $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_5_eco_timing run
-	grep -E '^(worst slack|tns|eco:)' $(BUILD)/orfs/logs/ihp-sg13g2/$(DESIGN)/base/5_5_eco_timing.log
-	cp $(ORFS_RESULTS)/eco_timing.odb $@
+	@layout=eco; for pass in $$(seq 1 $(TCF_ECO_TIMING_PASSES)); do \
+	  spef=$(abspath $(BUILD))/signoff/$${layout}_parasitics/parasitics; \
+	  echo "eco-timing pass $$pass on $$layout"; \
+	  signoff run signoff/$(DESIGN).toml --only parasitics -D layout=$$layout --out $(BUILD)/signoff/$${layout}_parasitics \
+	    > $(OUT)/$${layout}_parasitics.log 2>&1 || { tail -5 $(OUT)/$${layout}_parasitics.log; exit 1; }; \
+	  TCF_ROOT=$(CURDIR) TCF_DB=$(OUT)/$$layout.odb TCF_SPEF=$$spef/typ_1p20V_25C.spef TCF_LIST=$(OUT)/eco_clock_typical.txt \
+	    $(OPENROAD) flow/eco_clock_typical.tcl > $(OUT)/eco_clock_typical.log 2>&1 || { tail -5 $(OUT)/eco_clock_typical.log; exit 1; }; \
+	  grep '^eco:' $(OUT)/eco_clock_typical.log; \
+	  cp $(OUT)/$$layout.odb $(ORFS_RESULTS)/5_route.odb; \
+	  TCF_ECO_SPEF_SLOW=$$spef/slow_1p08V_125C.spef TCF_ECO_SPEF_FAST=$$spef/fast_1p32V_m40C.spef \
+	    TCF_ECO_CLOCK_TYPICAL=$(abspath $(OUT))/eco_clock_typical.txt \
+	    $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_5_eco_timing_$$pass run > /dev/null || exit 1; \
+	  grep -E '^(worst slack|tns|eco:)' $(ECO_LOGS)/5_5_eco_timing_$$pass.log; \
+	  layout=eco_timing_$$pass; cp $(ORFS_RESULTS)/eco_timing.odb $(OUT)/$$layout.odb; \
+	done; cp $(OUT)/$$layout.odb $@
 
 # gds: final database and report, seal ring, stream, then metal and front-end fill
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout

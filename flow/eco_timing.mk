@@ -10,6 +10,13 @@
 # less; the margin is that loss and the 0.05 ns aimed at before
 export TCF_ECO_TIMING_SETUP_MARGIN = 0.12
 
+# the round judges the nets that it creates without their wire, and the
+# nets that it routes again on their old wire: in run r14 c the round ended
+# at +0.122 ns in its session and sign-off read -1.345 ns at a BIST fail
+# flag, behind a compare net of 549 fF, so a second pass repairs on the
+# sign-off's parasitics of the first one's database
+export TCF_ECO_TIMING_PASSES = 2
+
 # hold likewise: in run r13 b the round repaired to +0.05 ns and sign-off
 # read +0.025 ns at the fast corner on record_rest[1]'s scan input once the
 # touched nets were routed again; the margin is the 0.05 ns aimed at and
