@@ -22,6 +22,14 @@ report_tns
 
 set block [ord::get_db_block]
 
+# a name that no cell of the block has yet, since a later pass of the round
+# finds the cells of the one before
+proc eco_free_name { prefix } {
+  set block [ord::get_db_block]
+  for { set index 0 } { [$block findInst ${prefix}_$index] != "NULL" || [$block findNet ${prefix}_${index}_net] != "NULL" } { incr index } {}
+  return ${prefix}_$index
+}
+
 # what every cell is before the repair: master, place and the nets of its pins
 proc eco_signal_nets { inst } {
   set nets {}
@@ -132,10 +140,11 @@ dict for {name loads} $over {
     set y [expr { $y + $load_y / [llength $loads] }]
   }
   set master [$inst getMaster]
-  set clone [odb::dbInst_create $block $master eco_timing_clock_split_$split]
+  set clone_name [eco_free_name eco_timing_clock_split]
+  set clone [odb::dbInst_create $block $master $clone_name]
   $clone setLocation [expr { round($x) - [$master getWidth] / 2 }] [expr { round($y) - [$master getHeight] / 2 }]
   $clone setPlacementStatus PLACED
-  set output [odb::dbNet_create $block eco_timing_clock_split_${split}_net]
+  set output [odb::dbNet_create $block ${clone_name}_net]
   $output setSigType CLOCK
   foreach iterm $loads {
     $iterm disconnect
@@ -371,7 +380,7 @@ for { set round 0 } { $round < 3 } { incr round } {
     } elseif { [string match sg13g2_dlygate* [[$inst getMaster] getName]] } {
       eco_beside_sinks $inst
       incr moved
-    } elseif { [lsearch -exact $buffered $inst] < 0 && [eco_buffer_output $inst eco_output_buffer_$output_buffers] } {
+    } elseif { [lsearch -exact $buffered $inst] < 0 && [eco_buffer_output $inst [eco_free_name eco_output_buffer]] } {
       # the driver's net keeps its extracted wire until it is routed again,
       # so it reads over the limit in later rounds and is buffered once only
       lappend buffered $inst
