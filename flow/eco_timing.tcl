@@ -150,8 +150,23 @@ dict for {name loads} $over {
     $iterm disconnect
     $iterm connect $output
   }
-  [$clone findITerm A] connect [[$inst findITerm A] getNet]
+  set input [[$inst findITerm A] getNet]
+  [$clone findITerm A] connect $input
   [$clone findITerm X] connect $output
+
+  # the clone's input wire runs out to the sinks' centre, which a small
+  # buffer above cannot drive: in run r14 c a buf_2 of the tree's balance
+  # chain drove 0.24 pF at 0.76 ns of slew to a split beside bank 3, whose
+  # clock pin became core_clk's latest, 0.946 ns after its earliest sink
+  set parent [$input getFirstOutput]
+  if { $parent != "NULL" } {
+    set parent_inst [$parent getInst]
+    set parent_index [lsearch -exact $sizes [[$parent_inst getMaster] getName]]
+    if { $parent_index >= 0 && $parent_index < 3 && ![$parent_inst isDoNotTouch] } {
+      $parent_inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+      puts "eco: clock driver [$parent_inst getName] grown to sg13g2_buf_8 ahead of a split"
+    }
+  }
   puts "eco: clock split $split, [llength $loads] sinks of $name at ([expr { $x / 1000.0 }], [expr { $y / 1000.0 }]) um"
   incr split
 }
