@@ -194,24 +194,35 @@ $(OUT)/final.spef: $(GDS_DIR)/$(DESIGN).gds
 	cp $(ORFS_RESULTS)/6_final.spef $@
 
 # a second build of the same commit from an empty build folder, given as
-# OTHER, must give the same final database and layout. The GDS is compared
-# by content, since its header holds the time at which it was written
-.PHONY: compare-build test-compare-build
-compare-build: $(OUT)/final.odb $(OUT)/final.gds
-	@test -n "$(OTHER)" || { echo "compare-build needs OTHER, the other build folder"; exit 1; }
-	sha256sum $(OUT)/final.odb $(OTHER)/$(DESIGN)/final.odb
-	cmp $(OUT)/final.odb $(OTHER)/$(DESIGN)/final.odb
-	strmcmp $(OUT)/final.gds $(OTHER)/$(DESIGN)/final.gds
-	@echo "PASS $(OTHER) has the same final database and GDS"
+# OTHER, must give the same final layout: the final DEF, which holds every
+# cell, net and wire, and the GDS, compared by content since its header
+# holds the time at which it was written. The databases themselves differ
+# where they record the path of each RTL file
+FINAL_DEF = $(ORFS_RESULTS)/6_final.def
+OTHER_DEF = $(OTHER)/orfs/results/ihp-sg13g2/$(DESIGN)/base/6_final.def
 
-# the two cases that it must reject: the database of the round before, and
-# the GDS before seal ring and fill
+.PHONY: compare-build test-compare-build
+compare-build:
+	@test -n "$(OTHER)" || { echo "compare-build needs OTHER, the other build folder"; exit 1; }
+	@test -f $(FINAL_DEF) -a -f $(OUT)/final.gds || { echo "compare-build: no final DEF and GDS in $(BUILD)"; exit 1; }
+	sha256sum $(FINAL_DEF) $(OTHER_DEF)
+	cmp $(FINAL_DEF) $(OTHER_DEF)
+	strmcmp $(OUT)/final.gds $(OTHER)/$(DESIGN)/final.gds
+	@echo "PASS $(OTHER) has the same final DEF and GDS"
+
+# the two cases that it must reject: one cell moved in the DEF, and the GDS
+# before seal ring and fill
 COMPARE_CASE = $(BUILD)/compare_case
-test-compare-build: $(OUT)/final.odb $(OUT)/final.gds
-	@rm -rf $(COMPARE_CASE) && mkdir -p $(COMPARE_CASE)/database/$(DESIGN) $(COMPARE_CASE)/layout/$(DESIGN)
-	cp $(OUT)/eco_timing.odb $(COMPARE_CASE)/database/$(DESIGN)/final.odb
+COMPARE_CASE_DEF = orfs/results/ihp-sg13g2/$(DESIGN)/base/6_final.def
+test-compare-build:
+	@test -f $(FINAL_DEF) -a -f $(OUT)/final.gds || { echo "test-compare-build: no final DEF and GDS in $(BUILD)"; exit 1; }
+	@rm -rf $(COMPARE_CASE)
+	@for case in database layout; do mkdir -p $(COMPARE_CASE)/$$case/$(DESIGN) $$(dirname $(COMPARE_CASE)/$$case/$(COMPARE_CASE_DEF)); done
+	awk '!moved && match($$0, /\+ PLACED \( [0-9]+ /) { x = substr($$0, RSTART + 11, RLENGTH - 12); \
+	  sub(/\+ PLACED \( [0-9]+ /, "+ PLACED ( " x + 480 " "); moved = 1 } { print }' \
+	  $(FINAL_DEF) > $(COMPARE_CASE)/database/$(COMPARE_CASE_DEF)
 	cp $(OUT)/final.gds $(COMPARE_CASE)/database/$(DESIGN)/final.gds
-	cp $(OUT)/final.odb $(COMPARE_CASE)/layout/$(DESIGN)/final.odb
+	cp $(FINAL_DEF) $(COMPARE_CASE)/layout/$(COMPARE_CASE_DEF)
 	cp $(ORFS_RESULTS)/6_final.gds $(COMPARE_CASE)/layout/$(DESIGN)/final.gds
 	@for case in database layout; do \
 	  if $(MAKE) --no-print-directory compare-build OTHER=$(COMPARE_CASE)/$$case > $(COMPARE_CASE)/$$case.log 2>&1; then \

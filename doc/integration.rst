@@ -462,6 +462,40 @@ every clock is low and then give each domain one rising edge in turn. In run
 r13 b they passed shift 25 of 25, capture 16 of 16 and capture with reset
 32 of 32.
 
+Timing views
+------------
+
+The hand-off holds a Liberty view of the chip for each corner, written by
+OpenROAD's ``write_timing_model`` from the final layout with the sign-off's
+parasitics, in a session that loads that corner alone. A view models the
+pins only, under the ``func`` constraints.
+
+The setup and hold checks of the inputs (``samp_d``, ``spi_mosi``,
+``spi_cs_n`` and ``scan_in``) carry the sign-off's on-chip variation: cell
+and net delays are taken 5% late on the data path and 5% early on the clock
+path for setup, and the reverse for hold. The registers' own setup and hold
+times are not derated, and clock uncertainty is not included, so the checks
+equal the figures of the sample bus and SPI tables above. The
+clock-to-output and pin-to-pin arcs are written without derates, so that the
+user's own derates act on them.
+
+A view cannot hold a timing exception. A user of the views adds the bound on
+the ``spi_miso`` pad enable, which the constraints state at the pad's enable
+pin:
+
+.. code-block:: tcl
+
+   set_max_delay 100.0 -from [get_ports spi_cs_n] -to [get_ports spi_miso]
+
+It is two SPI periods at 20 MHz, counted from the launching edge. Without it
+a view times the path within one ``spi_sclk`` period and reads -6.9 ns at the
+slow corner, against +43.1 ns on the layout (run r13 b). The view has one arc
+from ``spi_cs_n`` to ``spi_miso``, the delay at which the pad starts to drive
+the line. The release after ``spi_cs_n`` rises is not in it, and the SPI
+table above gives both edges from the layout. The bounds on ``rst_n`` and
+``io_rst_n`` ignore the clock latency, which the view's reset checks include,
+so a view reads those paths up to 1.5 ns optimistic at the slow corner.
+
 Figures
 -------
 
