@@ -1,4 +1,4 @@
-# a second round of bank hold delay, 12,000 um2 of delay cells along the middle
+# a second round of bank hold delay, 40,000 um2 of delay cells along the middle
 # of the sram channel, which takes the final layout past both ceilings
 set master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
 set units [$block getDbUnitsPerMicron]
@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
 }
 
 set area [expr { [$master getWidth] * [$master getHeight] / double($units * $units) }]
-set count [expr { int(ceil(12000.0 / $area)) }]
+set count [expr { int(ceil(40000.0 / $area)) }]
 set per_row [expr { ($east - $west - 200 * $units) / [$master getWidth] }]
 set y [expr { ($upper_bottom + $lower_top) / 2 }]
 for { set i 0 } { $i < $count } { incr i } {
