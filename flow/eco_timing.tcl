@@ -171,12 +171,6 @@ dict for {name loads} $over {
   incr split
 }
 
-# core_clk is balanced again on this database: the first round's new route
-# of every net moved the earliest sink from 2.530 ns in its balance to
-# 2.277 ns at sign-off, 0.597 ns below the latest (run r15 c)
-source $::env(TCF_FLOW)/eco_clock_procs.tcl
-source $::env(TCF_FLOW)/eco_balance.tcl
-
 # slew and load ahead of timing: after repair_timing in this session,
 # repair_design could not follow the global route of a net that the timing
 # repair had not changed ("[ERROR RSZ-0074] Failed to build tree from global
