@@ -128,6 +128,46 @@ the run did not produce.
      - 0
      - 0 (kit's main and density decks); extra rules 1, 2, 3, 5 clean, 0 and 4 not ended
      - 485,708 final
+   * - r14_kit_views (a)
+     - release 1.0's database timed on the kit's Liberty views
+     - -0.095
+     - -0.200
+     - +0.012
+     - -
+     - -
+     - -
+   * - r14_kit_views (b)
+     - first build on the kit's views, whole sign-off
+     - -0.164
+     - -0.319
+     - +0.073
+     - 0
+     - 0 (kit's main and density decks)
+     - 484,470 final
+   * - r14_kit_views (c)
+     - ECO rounds again from run b's routed database, timing groups; two trial passes of the second round after it
+     - -1.345, then -0.269 and -0.220
+     - -3.973
+     - +0.072
+     - 0
+     - -
+     - -
+   * - r15_kit_views_clean_builds (c, d)
+     - two clean builds, same final DEF and GDS; whole sign-off of c
+     - -0.206
+     - -0.206
+     - +0.068
+     - 0
+     - 0 (kit's main and density decks)
+     - 488,040 final
+   * - r15_kit_views_clean_builds (e)
+     - trial: second ECO round with a second balance, from c's first-round database; timing groups (reverted)
+     - -0.110
+     - -0.126
+     - +0.037
+     - 0
+     - -
+     - -
 
 Records of runs that built no flow stage, and so have no row above:
 r10_logic_band (figures of the r09 a layout that decide the logic band's

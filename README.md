@@ -6,6 +6,8 @@ Baluster-TCF is a 16-channel timing-capture chip for a benchtop logic analyzer, 
 
 **Release 1.0** is the commit on main titled "Release 1.0: sign-off and hand-off of run r13 b"; its figures come from run r13 b: a clean checkout of commit 78b0551 built from an empty `build/` at 8 threads (run r13 a), then moved to commit af306a5, which changes only the second ECO round's setup margin, so that `make signoff` redid that round and the GDS. The release commit differs from af306a5 only in documents and run records. The design is **not signed off**: the release run ended `SIGNOFF OPEN tcf_chip (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record`. The only miss is the sign-off's top_layer row, which starts with 'tool:' (see below); every other group of `signoff run`, in every mode and at every corner, passes, and so do the project's own checks (`own checks: 13 passed, 0 failed`).
 
+**Since release 1.0** main reads the kit's own Liberty views (standard cells at revision 0.1.4, pad cells and SRAM) in the flow and at every sign-off corner (plan, section Libraries and corners); on those views release 1.0's database reads -0.095 ns of setup (run r14 a). Both ECO rounds now repair against the sign-off's own parasitics, the second round runs in two passes, and two clean builds of one commit give the same final DEF and GDS (runs r15 c and d, `make compare-build`). **Release 1.1 has not been made.** The latest clean builds (r15 c and d, commit 9c7cbfa) end with one setup miss of -0.206 ns on bank 7's BIST compare, now a row of signoff/pending, and core_clk's skew at 0.597 ns against the 0.6 ns limit; the hand-off and the project's own checks were run on r15 c by hand, and the extra DRC rules were not run. The figures of the table below are release 1.0's unless a row names a later run.
+
 ## Targets and results
 
 Figures come from run r13 b unless the last column names another run; runs/ holds each record.
@@ -48,21 +50,21 @@ Figures come from run r13 b unless the last column names another run; runs/ hold
 
 ## What is closed and what is open
 
-Closed: the specification (doc/), the reference model and the self-checking top-level testbench (tb/), the RTL of every unit of the architecture (frozen, see below), the constraints of the modes `func`, `shift` and `bist` (constraints/), the flow from synthesis through scan, clock trees, routing, two ECO rounds and the GDS with seal ring and fill, built from an empty `build/` in one `make signoff` (r11 a, r13 a), the floorplan checks on the placed and final layouts, the clock skew and insertion check, the TopMetal2 spacing check, the check of signal wires above Metal5, the stricter antenna deck, the IR maps at both heavy workloads, the scan simulations of the final netlist, the pinout check, the hand-off views (`make handoff`), the integration notes (doc/integration.rst), the proofs of two mutant survivors and the Murphi models of the FIFO reset handshake and the record buffer pipeline (model/). Setup, hold, recovery, removal, slew, load and clock-pin slew are met in every mode at every corner on the sign-off's own parasitics.
+Closed: the specification (doc/), the reference model and the self-checking top-level testbench (tb/), the RTL of every unit of the architecture (frozen, see below), the constraints of the modes `func`, `shift` and `bist` (constraints/), the flow from synthesis through scan, clock trees, routing, two ECO rounds and the GDS with seal ring and fill, built from an empty `build/` in one `make signoff` (r11 a, r13 a), the floorplan checks on the placed and final layouts, the clock skew and insertion check, the TopMetal2 spacing check, the check of signal wires above Metal5, the stricter antenna deck, the IR maps at both heavy workloads, the scan simulations of the final netlist, the pinout check, the hand-off views (`make handoff`), the integration notes (doc/integration.rst), the proofs of two mutant survivors and the Murphi models of the FIFO reset handshake and the record buffer pipeline (model/). For release 1.0, setup, hold, recovery, removal, slew, load and clock-pin slew are met in every mode at every corner on the sign-off's own parasitics.
+
+Closed since release 1.0: the flow and the sign-off read the kit's Liberty views; mutant 30 is caught by the bench's `reset_all` run, which holds the reset sequence of its proof with `samp_clk` stopped and reads STATUS (29 of 30 mutants caught); `DROPPED` is driven past 0xFFFF by the `reset_io` run (lines and branches 100%); the hand-off SPEF's 301 drivers without parasitics are named by class (239 clock-tree dummy loads on no net, 61 pad-ring nets joined by abutment without wire, 1 unloaded buffer) and the read-back fails on any routed net left out; that unloaded buffer, a `samp_clk` row buffer whose taps had all been pruned, is no longer built; the Liberty views' input checks carry the sign-off's derates; hold at the fast corner is +0.068 ns on the sign-off's parasitics (r15 c), above the 0.05 ns aim; two clean builds give the same final DEF and GDS (r15 c and d).
 
 Open, and why:
 
-- The sign-off's top_layer row (signoff/pending) starts with 'tool:': the command counts every port shape above Metal5, and the ports of this padded chip are its TopMetal2 bond pads, so all 61 signal pads count as routing on TopMetal2. `make check-top-layer` stands in for it: it reads the wires and vias of every signal net of the final database and fails on any above Metal5 (none in r13 b), and it rejects its two bad cases. Tried again under signoff 1.6d in runs r07 a, r08 a, r09 a, r11 a, r13 a and r13 b.
-- The kit's extra DRC rules: the drc group with them (signoff/tcf_chip_drc.toml, its own output folder) passed on the GDS of run r11 b, built by the same flow, in 11,579 s with no marker. On the release GDS itself decks 1, 2, 3 and 5 ended with no marker, and decks 0 and 4 (front-end and latch-up rules, flat on one thread) had not ended when this commit was made; since the two builds differ from the first ECO round on, that run stays open. Day-to-day runs keep `extra_rules = false`, as the command allows over 10,000 cells.
-- Mutant 30 (the sample FIFO's write acknowledge without reset) survives. Its proof (`make proofs`) shows it visible at the capture unit's ports after a legal sequence of resets: the sample link opens while the original's is still shut. At the chip's pins only `STATUS.sample_link_up` could show it, within that window, and no test of the bench catches it (run record r12).
-- The saturation of `DROPPED` at 0xFFFF is not reached by the bench (two lines and one branch of tcf_drain).
-- Hold at the fast corner is +0.025 ns on the sign-off's parasitics, under the 0.05 ns that the ECO rounds aim at in their own sessions.
-- Timing against the kit's own Liberty files (revision 0.1.4 in its `libs.ref`) rather than the flow's (0.1.3), which the sign-off reads: run r10 a read a worst setup slack of -0.167 ns on the r09 a layout with the 0.1.4 files; not closed at that revision.
-- The Liberty views of the hand-off model the ports only: the port-level `set_max_delay` from `spi_cs_n` to `spi_miso` of the constraints is not in them (the Liberty view reads -6.9 ns there at the slow corner against +43.1 ns on the database), and their input checks carry no derates (run record r13, section Hand-off views).
-- Two clean builds of one commit are not the same layout: placement, clock trees and routing match, but the first ECO round's incremental detailed route diverges at track assignment at 8 threads (run record r11), so r11 a and r13 a, and their figures, differ.
-- The SPEF of the hand-off reads 301 of 24,259 drivers without parasitics; which drivers they are was not examined.
+- Release 1.1 has not been made: the items below that name runs r14 and r15 stand between main and it.
+- Setup at the slow corner on the kit's views: the clean builds r15 c and d end at -0.206 ns on one endpoint in `func` and `bist`, `expect_stage[1]` to `fail_flag[7]`, the BIST compare of bank 7 (two rows of signoff/pending). The compare reduces bank 7's 64 read bits through `nor4` and `nand4` gates that drive long wires to the BIST controller, and each pass of the second ECO round resizes them in its session while the new route of their nets takes the gain away: trial passes on run r14 c's database went from -1.345 to -0.269 and -0.220 ns (run record r14). A register stage at each bank, equal for every bank, or an ECO pass that judges the wires it creates are the candidates; neither is built.
+- core_clk skew on the kit's views: 0.597 ns at the slow corner on the sign-off's parasitics in run r15 c, within the 0.6 ns limit by 3 ps. The first ECO round balanced the sinks to 0.295 ns on the sign-off's parasitics of the routed database, and its new route of every net moved the earliest sink 0.25 ns earlier. A second balance in the second round, tried on r15 c's first-round database (run r15 e), read 0.459 ns of skew but left five clock pins over 150 ps at the typical corner, two outputs over their load limit and hold at +0.037 ns, since its new leaf buffers come after the round's typical-corner list and electrical pass; it was reverted.
+- The kit's extra DRC rules: the drc group with them (signoff/tcf_chip_drc.toml, its own output folder) passed on the GDS of run r11 b in 11,579 s with no marker; on release 1.0's GDS decks 1, 2, 3 and 5 had no marker and decks 0 and 4 (front-end and latch-up rules, flat on one thread, about three hours) had not ended. It has not been run on a GDS built on the kit's views. Day-to-day runs keep `extra_rules = false`, as the command allows over 10,000 cells.
+- The sign-off's top_layer row (signoff/pending) starts with 'tool:': the command counts every port shape above Metal5, and the ports of this padded chip are its TopMetal2 bond pads, so all 61 signal pads count as routing on TopMetal2. `make check-top-layer` stands in for it: it reads the wires and vias of every signal net of the final database and fails on any above Metal5 (none in r13 b), and it rejects its two bad cases. Tried again under signoff 1.6d in runs r07 a to r13 b, r14 b and r15 c.
+- The cause of the one divergent build, r11 a, is not known: its first ECO round routed differently from r13 a's on the same input, and 33 repeats of that round (1 to 8 threads, address randomization off, allocator fill patterns) and the clean builds r15 c and d all repeated exactly (run record r15). The round prints sums of its placement, guides and route, so that a build that differs shows where.
+- The Liberty views of the hand-off cannot hold the `set_max_delay` from `spi_cs_n` to `spi_miso` of the constraints, so a view reads -6.9 ns there at the slow corner against +43.1 ns on the database (r13 b); doc/integration.rst, section Timing views, gives the bound that a user adds. The views' input checks now carry the sign-off's derates and equal the database's (run r15 c, `make handoff`).
 - The final-layout ceilings of 58% utilization and 51% channel density are the highest figures that routing has met (plan, section Final layout), not limits shown to route with margin.
-- The lock check applies only where the customer's locked limits lie beside the checkout, so it did not apply in the clean checkouts of r11 a, r13 a and r13 b; it passed in the work tree (r12 a).
+- The lock check applies only where the customer's locked limits lie beside the checkout, so it did not apply in the clean checkouts of r11 a, r13 a, r13 b and r15 c; it passed in the work tree (r14 b).
 
 ## RTL freeze
 
@@ -70,7 +72,7 @@ The RTL is frozen at commit "Read select in two halves of the band, one cycle mo
 
 ## Tools
 
-The project needs the machine's sign-off command `signoff`, which is the project's sign-off: only its SIGNOFF PASS signs the design off. It also needs OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout and the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`). `make model` needs Debian's `rumur`.
+The project needs the machine's sign-off command `signoff`, which is the project's sign-off: only its SIGNOFF PASS signs the design off. It also needs OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout (with its `strmcmp`) and the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`). `make model` needs Debian's `rumur`.
 
 ## Use
 
@@ -80,11 +82,12 @@ The test command is `make ci`. It runs the unit benches, the sign-off's lock, de
 |---|---|
 | `make unit` | unit benches of every unit in Icarus |
 | `make function` | signoff lock, design, bench, mutants, coverage |
-| `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `eco`, `eco-timing`, `gds`, `final` | the flow's stages, each redone when the content of its inputs changes; `eco-timing` reads the sign-off's own parasitics of the first ECO round's database (`signoff run --only parasitics -D layout=eco`) |
+| `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `eco`, `eco-timing`, `gds`, `final` | the flow's stages, each redone when the content of its inputs changes; `eco` reads the sign-off's own parasitics of the routed database, and each pass of `eco-timing` those of the database before it (`signoff run --only parasitics -D layout=...`) |
 | `make signoff` | from a clean checkout to GDS, then `signoff run signoff/tcf_chip.toml` with every group, then the project's own checks |
 | `make timing` | worst paths of a database in every mode at both corners, one corner loaded at a time |
 | `make check-floorplan`, `check-floorplan-final` | floorplan and scan targets on the placed or final database |
-| `make check-clocks` | skew and insertion delay from the pad, per domain, mode and corner |
+| `make check-clocks` | skew and insertion delay from the pad, per domain, mode and corner, on the sign-off's parasitics of each corner |
+| `make compare-build OTHER=DIR`, `test-compare-build` | the final DEF and GDS of another build folder against this one's, and the moved cell and unfilled GDS it must reject |
 | `make check-tm2`, `test-check-tm2` | TopMetal2 spacing as the kit's TM2.bR, and the case it must reject |
 | `make scan-final` | scan shift, capture and four-state simulations of the final netlist |
 | `make ir-map`, `test-ir-map` | IR maps per rail at both heavy workloads, and the case that must fail |
