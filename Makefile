@@ -106,8 +106,7 @@ $(OUT)/routed.odb: $(OUT)/global_routed.odb
 
 # repair on the routed database with extracted parasitics, and incremental
 # routing of the nets it touched
-ECO_INPUTS = $(SETUP) flow/eco.mk flow/eco.tcl flow/eco_clock.tcl flow/eco_clock_procs.tcl flow/eco_balance.tcl \
-  flow/eco_electrical.tcl flow/post_detail_route.tcl
+ECO_INPUTS = $(SETUP) flow/eco.mk flow/eco.tcl flow/eco_clock.tcl flow/eco_electrical.tcl flow/post_detail_route.tcl
 include flow/eco.mk
 
 eco: $(OUT)/eco.odb
@@ -130,7 +129,6 @@ $(OUT)/eco.odb: $(OUT)/routed.odb $(STAMPS)/eco.sum
 # again. It runs TCF_ECO_TIMING_PASSES times, each pass on the last one's
 # database and the sign-off's parasitics of it
 ECO_TIMING_INPUTS = $(SETUP) flow/eco.mk flow/eco_timing.mk flow/eco_timing.tcl flow/eco_clock_typical.tcl \
-  flow/eco_clock_procs.tcl flow/eco_balance.tcl \
   flow/corner_views.tcl constraints/$(DESIGN)_func.sdc flow/post_detail_route.tcl
 include flow/eco_timing.mk
 ECO_LOGS = $(BUILD)/orfs/logs/ihp-sg13g2/$(DESIGN)/base
@@ -150,7 +148,7 @@ $(OUT)/eco_timing.odb: $(OUT)/eco.odb $(STAMPS)/eco_timing.sum
 	    $(OPENROAD) flow/eco_clock_typical.tcl > $(OUT)/eco_clock_typical.log 2>&1 || { tail -5 $(OUT)/eco_clock_typical.log; exit 1; }; \
 	  grep '^eco:' $(OUT)/eco_clock_typical.log; \
 	  cp $(OUT)/$$layout.odb $(ORFS_RESULTS)/5_route.odb; \
-	  TCF_ECO_TIMING_PASS=$$pass TCF_ECO_SPEF_SLOW=$$spef/slow_1p08V_125C.spef TCF_ECO_SPEF_FAST=$$spef/fast_1p32V_m40C.spef \
+	  TCF_ECO_SPEF_SLOW=$$spef/slow_1p08V_125C.spef TCF_ECO_SPEF_FAST=$$spef/fast_1p32V_m40C.spef \
 	    TCF_ECO_CLOCK_TYPICAL=$(abspath $(OUT))/eco_clock_typical.txt \
 	    $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_5_eco_timing_$$pass run > /dev/null || exit 1; \
 	  grep -E '^(worst slack|tns|eco:)' $(ECO_LOGS)/5_5_eco_timing_$$pass.log; \

@@ -171,21 +171,6 @@ dict for {name loads} $over {
   incr split
 }
 
-# core_clk is balanced again on this database: the first round's new route
-# of every net moved the earliest sink from 2.530 ns in its balance to
-# 2.277 ns at sign-off, 0.597 ns below the latest (run r15 c). Only the
-# first pass balances: in run r15 e every pass did, and the second pass's
-# 198 new leaf buffers came after its typical-corner list and its electrical
-# repair, so five clock pins read up to 179.8 ps at the typical corner. The
-# passes after the first list and repair the first one's buffers on the
-# sign-off's parasitics.
-source $::env(TCF_FLOW)/eco_clock_procs.tcl
-if { $::env(TCF_ECO_TIMING_PASS) == 1 } {
-  source $::env(TCF_FLOW)/eco_balance.tcl
-} else {
-  puts "eco: pass $::env(TCF_ECO_TIMING_PASS) keeps the first pass's balance"
-}
-
 # slew and load ahead of timing: after repair_timing in this session,
 # repair_design could not follow the global route of a net that the timing
 # repair had not changed ("[ERROR RSZ-0074] Failed to build tree from global
