@@ -215,7 +215,12 @@ The lower row is placed MX, so its pins are on its upper edge. The channel of
 130 um between the facing edges holds the bank input registers, write
 steering, hold delay cells, read registers and BIST compare of each facing
 pair. The record buffer control and the BIST controller sit at the centre of
-the channel.
+the channel. Each bank's BIST compare ends in a register of its own beside
+the bank's read register, and the controller's fail flag takes it a cycle
+later, so one wire a bank crosses to the controller. Without that register
+the compare of bank 7 ran from the controller's expected value through the
+64-bit reduction back to its fail flag and missed setup by 0.206 ns at the
+slow corner (run r15 c).
 
 Across the core width the four columns take 3,138 um. The remaining 562 um
 give three gaps of about 140 um between columns and about 70 um at each end.

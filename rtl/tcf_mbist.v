@@ -42,9 +42,8 @@ module tcf_mbist (
   reg       port_ren;
   reg [7:0] port_address;
   reg [2:0] compare_stage;
-  reg [2:0] expect_stage;
-  reg [7:0] word_ones;
-  reg [7:0] word_any;
+  reg [1:0] expect_stage;
+  reg [7:0] bank_mismatch;
   reg       busy_flag;
   reg       clear_flag;
   reg       pattern;
@@ -184,19 +183,17 @@ module tcf_mbist (
     end
   end
 
-  // compare on the registered A_DOUT, three cycles after the read
+  // compare on the registered A_DOUT, two cycles after the read
   // odd elements write ones and even elements zeros, and every read expects
   // the opposite of its element's write value, so element[0] sets both.
-  // each bank's 64 read bits are reduced to all-ones and any-one in a
-  // register of their own, one cycle after the bank's read register, and
-  // only those two bits meet the expected value at the fail flag: the
-  // reduction stays in the channel beside its bank, and no path runs from
-  // the controller through it and back (run r15 c: -0.206 ns at bank 7).
-  // the last compare still lands while busy is high, in the cycle that sets
-  // done, so fail and done change together as before.
+  // each bank's compare ends in a register of its own, which the placer
+  // keeps in the channel beside the bank's read register, and the fail flags
+  // take it a cycle later: no path runs from the controller through a 64-bit
+  // reduction and back (run r15 c: -0.206 ns from expect_stage[1] to
+  // fail_flag[7]), and one wire a bank still crosses to the controller. The
+  // last compare lands while busy is high, in the cycle that sets done, so
+  // fail and done change together as before.
   wire [7:0] mismatch;
-  wire [7:0] ones_next;
-  wire [7:0] any_next;
 
   genvar bank;
   generate
@@ -204,30 +201,26 @@ module tcf_mbist (
       wire [63:0] word;
 
       assign word = bist_dout[bank*64 +: 64];
-      assign ones_next[bank] = &word;
-      assign any_next[bank] = |word;
-      assign mismatch[bank] = expect_stage[2] ? ~word_ones[bank] : word_any[bank];
+      assign mismatch[bank] = expect_stage[1] ? ~&word : |word;
     end
   endgenerate
 
   always @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       compare_stage <= 3'b000;
-      expect_stage <= 3'b000;
-      word_ones <= 8'd0;
-      word_any <= 8'd0;
+      expect_stage <= 2'b00;
+      bank_mismatch <= 8'd0;
       fail_flag <= 8'd0;
       done_flag <= 1'b0;
     end else begin
       compare_stage <= {compare_stage[1:0], port_ren};
-      expect_stage <= {expect_stage[1:0], ~element[0]};
-      word_ones <= ones_next;
-      word_any <= any_next;
+      expect_stage <= {expect_stage[0], ~element[0]};
+      bank_mismatch <= mismatch;
       if (!busy_flag) begin
         fail_flag <= 8'd0;
         done_flag <= 1'b0;
       end else begin
-        fail_flag <= fail_flag | (mismatch & {8{compare_stage[2]}});
+        fail_flag <= fail_flag | (bank_mismatch & {8{compare_stage[2]}});
         done_flag <= state == FLUSH;
       end
     end
