@@ -8,7 +8,7 @@ record bus. The parts share one SPI bus. The behaviour at the pads is
 specified in :doc:`interface`, the registers in :doc:`registers` and the pad
 of every signal in :doc:`pinout`.
 
-The figures below are from the final layout of run r13 b, and `Figures`_
+The figures below are from the final layout of run r16 c, and `Figures`_
 says how they are made. Times are at the pins, with a 0.5 ns transition on
 every input and the board loads of the constraints. The setup and hold that
 an input needs, and the earliest and latest change of an output, include
@@ -16,7 +16,7 @@ the 5% OCV derates and the removal of common clock path pessimism, but no
 clock uncertainty, which belongs to the board as its allowance for clock
 jitter. The slacks are against the budgets of the constraints as written,
 uncertainty included, and agree with the sign-off's own port slacks of run
-r13 b.
+r16 c.
 
 Sample bus
 ----------
@@ -30,7 +30,7 @@ table gives the window that the chip needs around the ``samp_clk`` edge at
 its pin, and the part of the budget that is left. Each figure is the worst
 of the 32 bits.
 
-.. list-table:: Sample bus at the pins, run r13 b (ns)
+.. list-table:: Sample bus at the pins, run r16 c (ns)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -40,25 +40,25 @@ of the 32 bits.
      - Slack against 4.5 ns max
      - Slack against 1.5 ns min
    * - slow
-     - 0.511 (``samp_d[14]``)
-     - 1.141 (``samp_d[15]``)
-     - 4.689
-     - 0.309
+     - 0.642 (``samp_d[6]``)
+     - 1.224 (``samp_d[17]``)
+     - 4.558
+     - 0.226
    * - typical
-     - 0.446 (``samp_d[14]``)
-     - 0.737 (``samp_d[18]``)
-     - 4.754
-     - 0.713
+     - 0.519 (``samp_d[6]``)
+     - 0.794 (``samp_d[17]``)
+     - 4.681
+     - 0.656
    * - fast
-     - 0.391 (``samp_d[14]``)
-     - 0.508 (``samp_d[18]``)
-     - 4.809
-     - 0.942
+     - 0.436 (``samp_d[6]``)
+     - 0.549 (``samp_d[17]``)
+     - 4.764
+     - 0.901
 
-The chip needs 1.65 ns of the 7.0 ns for which the bus holds each word. The
+The chip needs 1.87 ns of the 7.0 ns for which the bus holds each word. The
 hold side is the narrow one. Skew on the board comes out of these slacks
 one for one: at the slow corner ``samp_clk`` may reach its pin at most
-0.31 ns later than the data lines and at most 4.69 ns earlier.
+0.23 ns later than the data lines and at most 4.56 ns earlier.
 
 Record bus
 ----------
@@ -73,7 +73,7 @@ registers and the ``rec_clk`` pad driver hang on one leaf buffer, and the
 data lines carry a fixed delay ahead of their pads (see :doc:`plan`, section
 Record output delay).
 
-.. list-table:: Record bus at the pins into 10 pF, run r13 b (ns)
+.. list-table:: Record bus at the pins into 10 pF, run r16 c (ns)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -83,22 +83,22 @@ Record output delay).
      - Setup slack against 4.0 ns
      - Hold slack against 0 ns
    * - slow
-     - 1.662 (``rec_d[3]``)
-     - 3.257 (``rec_valid``)
-     - 2.443
-     - 1.612
+     - 1.663 (``rec_d[3]``)
+     - 3.239 (``rec_valid``)
+     - 2.461
+     - 1.613
    * - typical
-     - 0.841 (``rec_d[3]``)
-     - 2.032 (``rec_valid``)
-     - 3.668
-     - 0.791
+     - 0.842 (``rec_d[3]``)
+     - 2.024 (``rec_valid``)
+     - 3.676
+     - 0.792
    * - fast
-     - 0.420 (``rec_d[3]``)
-     - 1.364 (``rec_valid``)
-     - 4.336
-     - 0.370
+     - 0.422 (``rec_d[3]``)
+     - 1.363 (``rec_valid``)
+     - 4.337
+     - 0.372
 
-Over the three corners a byte is therefore stable at the pins from 3.26 ns
+Over the three corners a byte is therefore stable at the pins from 3.24 ns
 after the ``rec_clk`` edge that launched it until 0.42 ns after the edge that
 samples it. The FPGA's setup and hold, and the skew between ``rec_clk`` and
 the data lines on the board, must fit in that window. A ``rec_clk`` trace
@@ -146,7 +146,7 @@ with 5 pF. The master raises ``spi_cs_n`` after the 32nd rising edge while
 ``spi_sclk`` is low, and keeps it high for at least one ``spi_sclk`` period
 between frames.
 
-.. list-table:: SPI timing at the pins, run r13 b (ns)
+.. list-table:: SPI timing at the pins, run r16 c (ns)
    :header-rows: 1
    :widths: 52 16 16 16
 
@@ -155,45 +155,45 @@ between frames.
      - typical
      - fast
    * - ``spi_mosi`` setup needed before a rising edge of ``spi_sclk``
-     - 3.672
-     - 2.328
-     - 1.606
+     - 3.330
+     - 2.121
+     - 1.464
    * - ``spi_mosi`` hold needed after it
-     - -2.116
-     - -1.250
-     - -0.758
+     - -1.782
+     - -1.029
+     - -0.613
    * - ``spi_cs_n`` fall needed before the next rising edge
-     - 4.101
-     - 2.555
-     - 1.714
+     - 2.130
+     - 1.443
+     - 1.037
    * - ``spi_cs_n`` fall needed after the previous rising edge
-     - -2.492
-     - -1.555
-     - -1.067
+     - -0.841
+     - -0.634
+     - -0.514
    * - ``spi_miso`` change after its launching edge, earliest
-     - 5.848
-     - 3.380
-     - 2.214
+     - 5.537
+     - 3.124
+     - 2.011
    * - ``spi_miso`` change after its launching edge, latest
-     - 6.664
-     - 4.062
-     - 2.769
+     - 6.412
+     - 3.855
+     - 2.591
    * - ``spi_miso`` driven or released after ``spi_cs_n`` changes, earliest
-     - 2.657
-     - 1.499
-     - 1.011
+     - 2.658
+     - 1.497
+     - 1.006
    * - ``spi_miso`` driven or released after ``spi_cs_n`` changes, latest
-     - 5.386
-     - 3.421
-     - 2.450
+     - 5.394
+     - 3.416
+     - 2.451
 
 A negative hold means that the input may change that long before the edge.
 ``spi_cs_n`` reaches the frame logic as its asynchronous reset, so its two
 rows are the recovery and removal of that reset. Against the half-period
-budgets every SPI slack is at least 16.836 ns for setup and 0.708 ns for
-hold (run r13 b). At 20 MHz the master therefore has 43.3 ns after the
+budgets every SPI slack is at least 17.088 ns for setup and 0.464 ns for
+hold (run r16 c). At 20 MHz the master therefore has 43.6 ns after the
 launching edge for the board and its own setup, and ``spi_miso`` stays valid
-for 2.2 ns after the edge at which the master samples it. The master leaves
+for 2.0 ns after the edge at which the master samples it. The master leaves
 one ``spi_sclk`` period between raising one part's ``spi_cs_n`` and lowering
 another's, as between two frames of one part. A driver lets go within
 5.4 ns, so two parts never drive the line together.
@@ -321,7 +321,7 @@ and the pad ring from IOVDD and IOVSS at 3.3 V (3.0 to 3.6 V). Core supply
 pads stand only on the north, west and east edges, and the south edge holds
 two I/O supply pairs among the bus pads.
 
-.. list-table:: Supply pads of run r13 b (edge and index as in :doc:`pinout`)
+.. list-table:: Supply pads of run r16 c (edge and index as in :doc:`pinout`)
    :header-rows: 1
    :widths: 12 10 26 52
 
@@ -347,13 +347,13 @@ two I/O supply pairs among the bus pads.
      - south 0, south 35, north 6, north 14
 
 Power is taken at the typical corner (1.2 V, 25 C, pad ring at 3.3 V) with
-the activity of two bench runs on the final netlist of run r13 b.
+the activity of two bench runs on the final netlist of run r16 c.
 ``+test=virus`` is the power-virus load: every channel toggles at every
 instant, every glitch comparator fires and the drain streams the whole
 time, but the sample words stay constant. ``+test=virus_data`` is the
 heavy-data load, in which the data path and the sample pads switch as well.
 
-.. list-table:: Power at the two heavy loads, run r13 b (mW)
+.. list-table:: Power at the two heavy loads, run r16 c (mW)
    :header-rows: 1
    :widths: 30 14 14 14 28
 
@@ -363,41 +363,41 @@ heavy-data load, in which the data path and the sample pads switch as well.
      - Total
      - Source
    * - ``+test=virus``
-     - 28.30
-     - 34.32
-     - 62.62
+     - 26.83
+     - 35.22
+     - 62.05
      - sign-off power run
    * - ``+test=virus``
-     - 28.57
-     - 34.3
-     - 62.9
+     - 26.87
+     - 35.2
+     - 62.1
      - ``make ir-map``
    * - ``+test=virus_data``
-     - 39.60
-     - 62.5
-     - 102.1
+     - 38.06
+     - 60.3
+     - 98.4
      - ``make ir-map``
 
-The sign-off row and the figures of ``make ir-map`` are those of run r13 b
-(run record Release 1.0). The core and banks therefore draw about
-23.6 mA from VDD at the virus load and 33.0 mA at the heavy-data load. The analysis does not split the pads'
+The sign-off row and the figures of ``make ir-map`` are those of run r16 c
+(run record Release 1.1). The core and banks therefore draw about
+22.4 mA from VDD at the virus load and 31.7 mA at the heavy-data load. The analysis does not split the pads'
 power between VDD and IOVDD. The banks' share (2.28 mW at the virus load)
 rests on the typical view of the SRAM macro alone and is an estimate. The
 static drop of the grid at these loads, with the IR maps of the first and
 final grids, is given in :doc:`plan`, section Power grid. At the virus
-power the sign-off's solution of run r13 b drops 1.527 mV on VDD and
-1.704 mV on VSS (0.127% and 0.142% of 1.2 V), against the 1.6% that applies
+power the sign-off's solution of run r16 c drops 1.539 mV on VDD and
+1.646 mV on VSS (0.128% and 0.137% of 1.2 V), against the 1.6% that applies
 there.
 
 Scan test
 ---------
 
-Full scan covers all 4,025 flops in five chains, each on one clock. With
+Full scan covers all 4,034 flops in five chains, each on one clock. With
 ``scan_en`` high the chains shift from ``scan_in[n]`` to ``scan_out[n]``,
 every clock runs at 50 ns and every flop takes its data on the rising edge.
 ``scan_en`` enters at east 2.
 
-.. list-table:: Scan chains of run r13 b
+.. list-table:: Scan chains of run r16 c
    :header-rows: 1
    :widths: 8 12 10 17 17 36
 
@@ -409,19 +409,19 @@ every clock runs at 50 ns and every flop takes its data on the rising edge.
      - Reset synchronizer flops (position)
    * - 0
      - ``core_clk``
-     - 1,188
+     - 1,191
      - ``scan_in[0]``, north 0
      - ``scan_out[0]``, north 12
-     - ``u_core_reset.sync_meta`` (259), ``u_core_reset.sync_q`` (260)
+     - none
    * - 1
      - ``core_clk``
-     - 1,187
+     - 1,190
      - ``scan_in[1]``, north 3
      - ``scan_out[1]``, north 13
-     - none
+     - ``u_core_reset.sync_meta`` (191), ``u_core_reset.sync_q`` (192)
    * - 2
      - ``core_clk``
-     - 1,187
+     - 1,190
      - ``scan_in[2]``, north 4
      - ``scan_out[2]``, north 16
      - none
@@ -430,18 +430,18 @@ every clock runs at 50 ns and every flop takes its data on the rising edge.
      - 403
      - ``scan_in[3]``, east 3
      - ``scan_out[3]``, north 17
-     - ``u_samp_reset.sync_meta`` (94), ``u_samp_reset.sync_q`` (95)
+     - ``u_samp_reset.sync_meta`` (88), ``u_samp_reset.sync_q`` (89)
    * - 4
      - ``spi_sclk``
      - 60
      - ``scan_in[4]``, east 4
      - ``scan_out[4]``, east 5
-     - ``u_spi_reset.sync_meta`` (57), ``u_spi_reset.sync_q`` (58)
+     - ``u_spi_reset.sync_meta`` (24), ``u_spi_reset.sync_q`` (25)
 
 A position counts from ``scan_in``, with 0 for the first flop. In a load of
 N shift cycles, the bit shifted in on cycle N - p (counting from 1) ends at
-position p. The chains shift together, so a load takes 1,188 cycles
-(59.4 us).
+position p. The chains shift together, so a load takes 1,191 cycles
+(59.6 us).
 
 The tester holds ``rst_n`` and ``io_rst_n`` high and ``spi_cs_n`` low
 through shift and capture, because ``spi_cs_n`` resets the SPI frame logic
@@ -459,7 +459,7 @@ each way, with 5 pF on ``scan_out``. The scan simulations of the final
 netlist (``make scan-final``) change ``scan_in`` after the falling edge, read
 ``scan_out`` before the rising edge, and in capture lower ``scan_en`` while
 every clock is low and then give each domain one rising edge in turn. In run
-r13 b they passed shift 25 of 25, capture 16 of 16 and capture with reset
+r16 c they passed shift 25 of 25, capture 16 of 16 and capture with reset
 32 of 32.
 
 Timing views
@@ -510,7 +510,7 @@ another run on the command line, for example::
 
    make integration-figures FIGURES_ODB=DIR/final.odb FIGURES_SIGNOFF=SIGNOFF \
      FIGURES_SPEF_DIR=SIGNOFF/parasitics FIGURES_CHAINS=DIR/scan_chains.txt \
-     FIGURES_IR_MAP=IR/summary.txt FIGURES_RUN="r13 b"
+     FIGURES_IR_MAP=IR/summary.txt FIGURES_RUN="r16 c"
 
 where ``SIGNOFF`` is the output folder of a whole ``signoff run`` on that
 database and ``IR`` that of ``make ir-map``. Without them the target reads

@@ -168,6 +168,30 @@ the run did not produce.
      - 0
      - -
      - -
+   * - r16_release_1_1 (t)
+     - trial: second ECO round balancing in its first pass only, from r15 c's first-round database; timing groups (reverted)
+     - -0.173
+     - -0.173
+     - +0.071
+     - 0
+     - -
+     - -
+   * - r16_release_1_1 (a, b)
+     - clean builds with two BIST compare registers a bank; stopped at global route
+     - -
+     - -
+     - -
+     - 10
+     - -
+     - -
+   * - r16_release_1_1 (c, d)
+     - candidate for release 1.1: two clean builds, same final DEF and GDS; whole sign-off of c
+     - +0.051
+     - 0
+     - +0.011
+     - 0
+     - 0 (kit's main and density decks)
+     - 485,361 final
 
 Records of runs that built no flow stage, and so have no row above:
 r10_logic_band (figures of the r09 a layout that decide the logic band's
