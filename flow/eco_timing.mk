@@ -22,6 +22,15 @@ export TCF_ECO_TIMING_PASSES = 2
 # touched nets were routed again; the margin is the 0.05 ns aimed at and
 # that loss, rounded up
 export TCF_ECO_TIMING_HOLD_MARGIN = 0.08
+
+# an endpoint that the repair leaves under that margin gets a delay cell
+# beside its pin when its setup slack, in the round's session, is at least
+# the floor: a dlygate4sd3_1 takes 1.04 ns at the slow corner with 1.26 ns
+# of input slew into 23 fF, and the setup margin of 0.12 ns comes on top. In
+# run r16 c's second round the scan input left at +0.011 ns had 1.43 ns of
+# setup slack in the round's session
+export TCF_ECO_TIMING_HOLD_CELL = sg13g2_dlygate4sd3_1
+export TCF_ECO_TIMING_HOLD_SETUP_FLOOR = 1.3
 export TCF_ECO_TIMING_CLOCK_SLEW = 0.2
 
 # and 145 ps at the typical corner, read in a session of its own, against

@@ -200,6 +200,62 @@ for { set attempt 0 } { 1 } { incr attempt } {
 repair_timing -setup_margin $::env(TCF_ECO_TIMING_SETUP_MARGIN) -hold_margin $::env(TCF_ECO_TIMING_HOLD_MARGIN) \
   -repair_tns 100 -skip_buffer_removal -verbose
 
+# an endpoint that repair_timing leaves under the hold margin gets a delay
+# cell of its own beside its pin, where its setup slack covers one: the
+# repair rolls its hold buffers back once any setup path degrades (RSZ-0064).
+# In run r16 c the second pass left the scan input of bank 4's
+# read_register[49], fed from scan_in[2], at +0.011 ns in its session, and
+# the sign-off read +0.011 ns there in shift at the fast corner, against the
+# 0.05 ns aimed at. Clock, reset and gate pins are left to the repair.
+# The endpoints are listed before any slack is asked for, since that
+# search frees the paths (an assertion in OpenSTA's edge tables in a trial
+# of run r16 e).
+set hold_cell [lindex [get_lib_cells */$::env(TCF_ECO_TIMING_HOLD_CELL)] 0]
+set mended 0
+set refused 0
+set pins {}
+set ends {}
+foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max $::env(TCF_ECO_TIMING_HOLD_MARGIN)] {
+  lappend ends [get_full_name [get_property $path endpoint]]
+}
+foreach end [lsort -unique $ends] {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $end]]
+  if { [llength $pin] != 1 } {
+    continue
+  }
+  set db_pin [sta::sta_to_db_pin $pin]
+  if { $db_pin eq "NULL" || $db_pin eq "" } {
+    continue
+  }
+  set name [[$db_pin getMTerm] getName]
+  if { [lsearch -exact {CLK GATE RESET_B SET_B} $name] >= 0 || [[$db_pin getInst] isDoNotTouch] } {
+    continue
+  }
+  set setup [get_property $pin slack_max]
+  if { $setup < $::env(TCF_ECO_TIMING_HOLD_SETUP_FLOOR) } {
+    puts "eco: hold endpoint [get_full_name $pin] left, setup slack $setup ns"
+    continue
+  }
+  lappend pins $pin
+}
+foreach pin [lsort -unique $pins] {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2000.0 }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2000.0 }]
+  set cell_name [eco_free_name eco_timing_hold]
+  # the resizer refuses some loads (RSZ-3017 on three of record_rest's scan
+  # inputs in run r16 e); such an endpoint is listed and left to the repair
+  if { [catch { insert_buffer -buffer_cell $hold_cell -load_pins $pin -location [list $x $y] \
+                  -buffer_name $cell_name -net_name ${cell_name}_net } message] } {
+    puts "eco: no delay cell at [get_full_name $pin]: $message"
+    incr refused
+    continue
+  }
+  puts "eco: delay cell $cell_name at [get_full_name $pin]"
+  incr mended
+}
+puts "eco: $mended hold endpoints under the margin given a delay cell, $refused refused"
+
 # each hold cell goes beside its sinks. repair_timing puts it by the driver,
 # and across a bank its net is routed around the macro's end: in run r11 a
 # hold6687, a dlygate4sd3_1 above bank 7, drove 1,535 um of wire to a record
