@@ -192,6 +192,22 @@ the run did not produce.
      - 0
      - 0 (kit's main and density decks)
      - 485,361 final
+   * - r16_release_1_1 (e)
+     - after the release: hold endpoints under the margin get a delay cell, from d's first-round database; timing groups
+     - +0.050
+     - 0
+     - +0.063
+     - 0
+     - -
+     - -
+   * - r16_release_1_1 (f)
+     - trial: antenna repair with margin on every routed database, on top of e (not kept); timing groups and antenna-strict
+     - +0.050
+     - 0
+     - +0.063
+     - 0
+     - -
+     - -
 
 Records of runs that built no flow stage, and so have no row above:
 r10_logic_band (figures of the r09 a layout that decide the logic band's

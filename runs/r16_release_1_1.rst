@@ -284,11 +284,87 @@ compare's register beside each bank, for the miss of run r15 c; the bench's
 saturation; the hand-off views' derates and their read-back of every routed
 net.
 
+Runs e and f: the hold and antenna mends after the release
+----------------------------------------------------------
+
+Two changes to the flow were tried after the release, each for an item that
+release 1.1 leaves open; the first follows the release commit, the second
+was not kept. Both were tried on run d's database (the same
+layout as run c), with ``make -o build/tcf_chip/eco.odb final`` in run d's
+clone, so that the second ECO round's two passes and the GDS were redone
+from its first-round database.
+
+Run e, commit 4615022: an endpoint that the second round's hold repair
+leaves under its 0.08 ns margin gets a delay cell (``dlygate4sd3_1``)
+beside its pin where its setup slack in the round's session is at least
+1.3 ns. In the first pass ``read_register[49]``'s scan input (setup slack
+1.43 ns) got one; the resizer refused three scan inputs of
+``record_rest`` (RSZ-3017), which are listed in the log and left to the
+repair. The second pass began at +0.06 ns of hold on the sign-off's
+parasitics of the first. Two earlier trials of the change stopped in the
+round's session: one on an assertion in OpenSTA's edge tables, when the
+slack of an endpoint was asked for while the list of paths was still in use
+(the endpoints are now listed first), and one because ``get_lib_cells``
+gave the delay cell of both corners to ``insert_buffer``.
+
+Run f, on top of run e's change and not committed: every routed database
+got one ``repair_antennas`` with the flow's 30% margin, also when
+``check_antennas`` finds no net over the limit. In run c that check read
+``net4004`` at 199.79 against 200 at ``fanout4004``'s input (the stricter
+deck read 200.51), so the post-route repair, which runs only after a
+violation, had left it. The first pass reported 19 diodes on 7 nets within
+the margin, the second 1, but the final database holds one diode more than
+run c's, ``net4004`` still reads 199.79 with no diode, and ``make
+antenna-strict`` still failed with the same 10 markers. The change was not
+kept; a diode placed by the flow at each gate whose cumulative ratio in
+``check_antennas -verbose`` lies within the margin is the next step.
+
+The timing groups of the sign-off (``--only
+corners,parasitics,slack,clocks,electrical``, and ``antenna`` in run f) and
+``make check-clocks``:
+
+.. list-table:: Runs c, e and f (ns)
+   :header-rows: 1
+
+   * - Figure
+     - c (release 1.1)
+     - e
+     - f
+   * - Setup, slow corner
+     - +0.051
+     - +0.050
+     - +0.050
+   * - Hold, fast corner
+     - +0.011
+     - +0.063
+     - +0.063
+   * - Worst hold endpoint
+     - ``read_register[49]``, scan input, from ``scan_in[2]``
+     - ``record_rest[6]``, scan input, from ``rec_d[3]``
+     - ``record_rest[6]``, scan input, from ``rec_d[3]``
+   * - electrical, clocks
+     - 28 of 28, 33 of 33
+     - 28 of 28, 33 of 33
+     - 28 of 28, 33 of 33
+   * - core_clk skew, slow corner
+     - 0.508
+     - 0.507
+     - 0.507
+   * - ``make antenna-strict``
+     - 10 markers, one net
+     - not run
+     - 10 markers, the same net
+
+Neither run is a release: the whole sign-off, the other own checks, the
+hand-off and the extra DRC rules were not run on them, and no clean build
+of run e's commit was made.
+
 Not run, or open
 ----------------
 
 - Hold at the fast corner is +0.011 ns, under the 0.05 ns that the ECO
-  rounds aim at (see the release sign-off above).
+  rounds aim at (see the release sign-off above); commit 4615022 after this
+  build mends it (run e), with no clean build yet.
 - ``make antenna-strict`` fails on one net at a ratio of 200.51 against 200
   (see the own checks above).
 - The top_layer row of the sign-off stays pending with its 'tool:' reason;

@@ -8,6 +8,8 @@ Baluster-TCF is a 16-channel timing-capture chip for a benchtop logic analyzer, 
 
 The candidate differs from release 1.0 in this: the flow and the sign-off read the kit's current Liberty views (standard cells at revision 0.1.4, pad cells and SRAM; plan, section Libraries and corners); both ECO rounds repair against the sign-off's own parasitics and the second runs in two passes; each bank's BIST compare ends in a register beside the bank, since the compare of bank 7 missed setup by 0.206 ns on the kit's views (run r15 c); two clean builds of one commit give the same layout; mutant 30 is caught and `DROPPED` is driven to saturation; the hand-off's views carry the sign-off's derates. Run record r16 gives the figures beside release 1.0's.
 
+**Since release 1.1** the second ECO round gives each hold endpoint that its repair leaves under the 0.08 ns margin a delay cell beside the pin, where the endpoint's setup slack covers one (commit 4615022). Tried on run r16 d's database (run r16 e), hold at the fast corner went from +0.011 to +0.063 ns with setup +0.050 ns, core_clk skew 0.507 ns and electrical and clocks met; no clean build of it has been made. A repair of antennas with the flow's margin on every routed database (run r16 f) did not mend `net4004` and was not kept.
+
 **Release 1.0** (commit de04d51, "Release 1.0: sign-off and hand-off of run r13 b") stays the release. It ended with the same verdict on the flow platform's older views, and on the kit's views its database misses setup by 0.095 ns (run r14 a).
 
 ## Targets and results
@@ -58,7 +60,7 @@ Closed: the specification (doc/), the reference model and the self-checking top-
 Open, and why:
 
 - Release 1.1 has not been made: the issue's rule is that the release waits for the extra DRC rules on its GDS, and deck 0 had not ended on run r16 c's GDS when this commit was written (see the row in the table; decks 1 to 5 have no marker). The candidate's database, sign-off, own checks and hand-off are in run record r16.
-- Hold margin: hold at the fast corner is +0.011 ns on the sign-off's parasitics (run r16 c), from `scan_in[2]` to the scan input of bank 4's `read_register[49]`, under the 0.05 ns that the ECO rounds aim at. The second ECO round's hold repair left that endpoint at +0.011 ns in its own session (RSZ-0064: the repair rolls its hold buffers back once any setup path degrades).
+- Hold margin: hold at the fast corner is +0.011 ns on the sign-off's parasitics (run r16 c), from `scan_in[2]` to the scan input of bank 4's `read_register[49]`, under the 0.05 ns that the ECO rounds aim at. The second ECO round's hold repair left that endpoint at +0.011 ns in its own session (RSZ-0064: the repair rolls its hold buffers back once any setup path degrades). Commit 4615022 gives such endpoints a delay cell; on run r16 d's database it reads +0.063 ns (run r16 e), but no clean build of it has been made.
 - Antenna, stricter deck: `make antenna-strict` fails on run r16 c's GDS with 10 markers, all of one net, `net4004` (from `fanout4005`, a buf_1, to five loads), whose cumulative ratio of metal to gate area at the input of `fanout4004` is 200.51 against the deck's 200 (Metal2 117.0, Metal3 82.8, no diode counted). The kit's own deck, which the sign-off runs, passes it, since it counts the driver's diffusion that only a higher metal joins. OpenROAD's own check reads 199.79 against 200 at that input, so the flow's post-route antenna repair, which runs only after a violation, left it. A diode on that net was not added to the candidate, since it changes the GDS and the extra DRC rules on a new GDS take over three hours.
 - Setup margin: +0.051 ns at the slow corner, from `expect_stage[1]` through bank 6's BIST compare into its new register (run r16 c), just over the 0.05 ns that the second ECO round aims at after its loss on routing.
 - The sign-off's top_layer row (signoff/pending) starts with 'tool:': the command counts every port shape above Metal5, and the ports of this padded chip are its TopMetal2 bond pads, so all 61 signal pads count as routing on TopMetal2. `make check-top-layer` stands in for it: it reads the wires and vias of every signal net of the final database and fails on any above Metal5 (none in r16 c), and it rejects its two bad cases. Tried again under signoff 1.6d in runs r07 a to r13 b, r14 b, r15 c and r16 c.
