@@ -14,8 +14,8 @@ DEF and GDS. The verdict::
 
 The design is not signed off: the sign-off's top_layer row, whose reason
 starts with 'tool:', is its only open item, as in release 1.0. Release 1.1
-was not made, since deck 0 of the extra DRC rules had not ended on the GDS
-when this record was written (see Extra DRC rules below). Runs t, a
+was not made: the extra DRC rules passed on the GDS (see Extra DRC rules
+below) only at the end of the session. Runs t, a
 and b below are the trials that led to it.
 
 .. image:: r16_release_1_1.png
@@ -220,11 +220,15 @@ Extra DRC rules
 
 ``signoff run signoff/tcf_chip_drc.toml --only drc --out
 build/signoff/drc_extra`` started on run c's GDS as soon as it existed
-(12:24). Decks 1, 2, 3 and 5 ended within 20 minutes and deck 4 (latch-up
-rules) after 10,903 s, all with no marker. Deck 0 (front-end rules, flat on
-one thread) had not ended after 3 h 58 min, when this record was written, so
-the group has no verdict and release 1.1 was not made. On the GDS of run
-r11 b, from the same kind of build, the whole group took 11,579 s.
+(12:24). Decks 1, 2, 3 and 5 ended within 20 minutes, deck 4 (latch-up
+rules) after 10,903 s and deck 0 (front-end rules, flat on one thread) after
+14,973 s, all with no marker::
+
+   PASS  drc          3 of 3 items passed, 15167 s
+     note: not counted: 935 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+
+It ended at 16:37, after this record was first written, and the release
+commit was not made in that session.
 
 Release 1.0 and the candidate
 -----------------------------
@@ -370,5 +374,5 @@ Not run, or open
 - The top_layer row of the sign-off stays pending with its 'tool:' reason;
   ``make check-top-layer`` stands in and passes.
 - ``lock`` did not apply in the clean checkout.
-- Deck 0 of the extra DRC rules had not ended (see above); release 1.1 was
-  not made.
+- Release 1.1 was not made; the extra DRC rules passed at the end of the
+  session (see above).

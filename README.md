@@ -4,7 +4,7 @@ Baluster-TCF is a 16-channel timing-capture chip for a benchtop logic analyzer, 
 
 ![tcf_chip, run r16 c, the candidate for release 1.1](runs/r16_release_1_1.png)
 
-**Release 1.1 has not been made.** Its candidate is run r16 c: a clean checkout of commit af6691d built from an empty `build/` at 8 threads in 72 min, then moved to commit 7d0d4c3, which removes two rows of signoff/pending that no longer had a miss under them and adds a paragraph to the plan, neither read by the flow, so that `make signoff SIGNOFF_FLAGS=--record` redid no stage. A second clean build of af6691d (run r16 d) gave the same final DEF (sha256 b4ea10b0…) and GDS (`strmcmp`), as `make compare-build` shows. The candidate's sign-off ended `SIGNOFF OPEN tcf_chip (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record`: the only miss is the sign-off's top_layer row, which starts with 'tool:' (see below); every other group of `signoff run`, in every mode and at every corner, passes, on the kit's own Liberty views; the project's own checks end `own checks: 12 passed, 1 failed`: `make antenna-strict`, the stricter copy of the kit's antenna deck, marks one net (`net4004`) at a ratio of 200.51 against 200, which the kit's own deck passes (see below). The release waits for the drc group with the kit's extra rules on the candidate's GDS: decks 1 to 5 ended with no marker, and deck 0 (front-end rules, flat on one thread) had not ended after 3 h 58 min when this commit was written. The design is **not signed off**.
+**Release 1.1 has not been made.** Its candidate is run r16 c: a clean checkout of commit af6691d built from an empty `build/` at 8 threads in 72 min, then moved to commit 7d0d4c3, which removes two rows of signoff/pending that no longer had a miss under them and adds a paragraph to the plan, neither read by the flow, so that `make signoff SIGNOFF_FLAGS=--record` redid no stage. A second clean build of af6691d (run r16 d) gave the same final DEF (sha256 b4ea10b0…) and GDS (`strmcmp`), as `make compare-build` shows. The candidate's sign-off ended `SIGNOFF OPEN tcf_chip (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record`: the only miss is the sign-off's top_layer row, which starts with 'tool:' (see below); every other group of `signoff run`, in every mode and at every corner, passes, on the kit's own Liberty views; the project's own checks end `own checks: 12 passed, 1 failed`: `make antenna-strict`, the stricter copy of the kit's antenna deck, marks one net (`net4004`) at a ratio of 200.51 against 200, which the kit's own deck passes (see below). The drc group with the kit's extra rules passed on the candidate's GDS (every deck, no marker, 15,167 s), but it ended only minutes before this session's last commit, so the release commit has not been written. The design is **not signed off**.
 
 The candidate differs from release 1.0 in this: the flow and the sign-off read the kit's current Liberty views (standard cells at revision 0.1.4, pad cells and SRAM; plan, section Libraries and corners); both ECO rounds repair against the sign-off's own parasitics and the second runs in two passes; each bank's BIST compare ends in a register beside the bank, since the compare of bank 7 missed setup by 0.206 ns on the kit's views (run r15 c); two clean builds of one commit give the same layout; mutant 30 is caught and `DROPPED` is driven to saturation; the hand-off's views carry the sign-off's derates. Run record r16 gives the figures beside release 1.0's.
 
@@ -44,7 +44,7 @@ Figures come from run r16 c (the candidate for release 1.1) unless the last colu
 | Signal wires above Metal5 | none | none (stands in for the sign-off's top_layer row) | `make check-top-layer` |
 | LVS | clean | 26 of 26 | signoff `lvs` |
 | DRC, the kit's main and density decks | clean | clean (935 Pad.fR markers where a bond pad meets its I/O cell, which the tool notes and does not count) | signoff `drc` |
-| DRC, the kit's extra rules | clean | on run r16 c's GDS decks 1 to 5 have no marker (deck 4 in 10,903 s) and deck 0 had not ended after 3 h 58 min (open); on the GDS of run r11 b every deck passed (11,579 s) | `signoff run signoff/tcf_chip_drc.toml --only drc` |
+| DRC, the kit's extra rules | clean | clean: the drc group with every extra deck passes on run r16 c's GDS (15,167 s, no marker) | `signoff run signoff/tcf_chip_drc.toml --only drc` |
 | Antenna, the kit's deck and the stricter one | clean | the kit's deck clean; the stricter deck marks one net, `net4004` at the input of `fanout4004`, at a cumulative ratio of 200.51 against 200 (Ant.b, counted once for each layer from Metal3 to TopMetal2: 10 markers) (open) | signoff `antenna`, `make antenna-strict` |
 | Router's checker, opens, shorts | none | none | signoff `routing` |
 | Scan chains, shift, capture and four-state on the final netlist | pass | shift 25 of 25, capture 16 of 16, capture with reset 32 of 32, reset glitch 1,100 of 1,100, four-state 11 of 11; the broken chain, the unreset flop and the glitching reset mux are rejected | `make scan-final` |
@@ -59,7 +59,7 @@ Closed: the specification (doc/), the reference model and the self-checking top-
 
 Open, and why:
 
-- Release 1.1 has not been made: the issue's rule is that the release waits for the extra DRC rules on its GDS, and deck 0 had not ended on run r16 c's GDS when this commit was written (see the row in the table; decks 1 to 5 have no marker). The candidate's database, sign-off, own checks and hand-off are in run record r16.
+- Release 1.1 has not been made: the extra DRC rules on run r16 c's GDS passed (15,167 s) only minutes before this session's last commit, and main's flow has moved on since the candidate (commit 4615022), so the release commit is left to be written. The candidate's database, sign-off, own checks, hand-off and extra DRC are in run record r16.
 - Hold margin: hold at the fast corner is +0.011 ns on the sign-off's parasitics (run r16 c), from `scan_in[2]` to the scan input of bank 4's `read_register[49]`, under the 0.05 ns that the ECO rounds aim at. The second ECO round's hold repair left that endpoint at +0.011 ns in its own session (RSZ-0064: the repair rolls its hold buffers back once any setup path degrades). Commit 4615022 gives such endpoints a delay cell; on run r16 d's database it reads +0.063 ns (run r16 e), but no clean build of it has been made.
 - Antenna, stricter deck: `make antenna-strict` fails on run r16 c's GDS with 10 markers, all of one net, `net4004` (from `fanout4005`, a buf_1, to five loads), whose cumulative ratio of metal to gate area at the input of `fanout4004` is 200.51 against the deck's 200 (Metal2 117.0, Metal3 82.8, no diode counted). The kit's own deck, which the sign-off runs, passes it, since it counts the driver's diffusion that only a higher metal joins. OpenROAD's own check reads 199.79 against 200 at that input, so the flow's post-route antenna repair, which runs only after a violation, left it. A diode on that net was not added to the candidate, since it changes the GDS and the extra DRC rules on a new GDS take over three hours.
 - Setup margin: +0.051 ns at the slow corner, from `expect_stage[1]` through bank 6's BIST compare into its new register (run r16 c), just over the 0.05 ns that the second ECO round aims at after its loss on routing.
