@@ -193,7 +193,7 @@ the run did not produce.
      - 0 (kit's main and density decks)
      - 485,361 final
    * - r16_release_1_1 (e)
-     - after the release: hold endpoints under the margin get a delay cell, from d's first-round database; timing groups
+     - after the candidate: hold endpoints under the margin get a delay cell, from d's first-round database; timing groups
      - +0.050
      - 0
      - +0.063
@@ -205,6 +205,30 @@ the run did not produce.
      - +0.050
      - 0
      - +0.063
+     - 0
+     - -
+     - -
+   * - r17_release_1_1 (a, b)
+     - candidate for release 1.1: two clean builds of e461882, same final DEF and GDS; whole sign-off, hand-off and extra DRC rules of a
+     - +0.050
+     - 0
+     - +0.063
+     - 0
+     - 0 (kit's main and density decks; extra rules: decks 1 to 5 clean, deck 0 not ended)
+     - 485,350 final
+   * - r17_release_1_1 (c)
+     - after the candidate: diodes at the gates within 5% of the antenna limit, on b's second-round database; timing groups, routing, antenna, drc, lvs and antenna-strict (trial target only)
+     - +0.056
+     - 0
+     - +0.063
+     - 0
+     - 0 (kit's main and density decks)
+     - -
+   * - r17_release_1_1 (d)
+     - clean build of e461882 with that stage before the GDS (local commit); left runs a and b's path in the first ECO round; 14 diodes
+     - -
+     - -
+     - -
      - 0
      - -
      - -

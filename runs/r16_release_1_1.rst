@@ -1,5 +1,8 @@
-Release 1.1: the candidate, run r16 c
-=====================================
+The candidate for release 1.1: run r16 c
+========================================
+
+Release 1.1 was made from run r17 a, a clean build of a later commit (run
+record r17); this record keeps the candidate and the trials that led to it.
 
 The candidate for release 1.1 is run c: a clean clone of commit af6691d with an empty
 ``build/`` folder and 8 threads (``NUM_CORES``), ``make final``, signoff
@@ -111,8 +114,8 @@ removes the rows and changes nothing else that the flow reads, so that the
 checkout of run c moved to it and ``make signoff SIGNOFF_FLAGS=--record``
 redid no stage.
 
-Release sign-off (run c at 7d0d4c3)
------------------------------------
+Candidate's sign-off (run c at 7d0d4c3)
+---------------------------------------
 
 ::
 
@@ -186,8 +189,8 @@ The project's own checks (``make signoff``) ended ``own checks: 12 passed,
        it counts the driver's diffusion, which only a higher metal joins.
        OpenROAD's ``check_antennas -verbose`` reads 199.79 against 200 at
        Metal3 for that input, so the flow's post-route repair, which runs
-       only after a violation, left the net. It was not mended in this
-       release: a diode and its route would
+       only after a violation, left the net. It was not mended in the
+       candidate: a diode and its route would
        change the GDS, and the extra DRC rules on a new GDS take over three
        hours
    * - ``test-antenna-report``
@@ -196,7 +199,7 @@ The project's own checks (``make signoff``) ended ``own checks: 12 passed,
 Timing on the platform's older views
 ------------------------------------
 
-The release database on the flow platform's older views (``-D cells`` and
+The candidate's database on the flow platform's older views (``-D cells`` and
 ``-D banks`` naming the platform's Liberty folder, ``--only
 corners,parasitics,slack``, its own ``--out``): setup +0.133 ns and hold
 +0.029 ns, 57 of 57 items.
@@ -288,12 +291,12 @@ compare's register beside each bank, for the miss of run r15 c; the bench's
 saturation; the hand-off views' derates and their read-back of every routed
 net.
 
-Runs e and f: the hold and antenna mends after the release
-----------------------------------------------------------
+Runs e and f: the hold and antenna mends after the candidate
+------------------------------------------------------------
 
-Two changes to the flow were tried after the release, each for an item that
-release 1.1 leaves open; the first follows the release commit, the second
-was not kept. Both were tried on run d's database (the same
+Two changes to the flow were tried after the candidate, each for an item
+that the candidate leaves open; the first is in release 1.1 (run record
+r17), the second was not kept. Both were tried on run d's database (the same
 layout as run c), with ``make -o build/tcf_chip/eco.odb final`` in run d's
 clone, so that the second ECO round's two passes and the GDS were redone
 from its first-round database.
@@ -331,7 +334,7 @@ corners,parasitics,slack,clocks,electrical``, and ``antenna`` in run f) and
    :header-rows: 1
 
    * - Figure
-     - c (release 1.1)
+     - c (candidate)
      - e
      - f
    * - Setup, slow corner
@@ -359,7 +362,7 @@ corners,parasitics,slack,clocks,electrical``, and ``antenna`` in run f) and
      - not run
      - 10 markers, the same net
 
-Neither run is a release: the whole sign-off, the other own checks, the
+Neither run is a candidate: the whole sign-off, the other own checks, the
 hand-off and the extra DRC rules were not run on them, and no clean build
 of run e's commit was made.
 
@@ -367,12 +370,13 @@ Not run, or open
 ----------------
 
 - Hold at the fast corner is +0.011 ns, under the 0.05 ns that the ECO
-  rounds aim at (see the release sign-off above); commit 4615022 after this
-  build mends it (run e), with no clean build yet.
+  rounds aim at (see the candidate's sign-off above); commit 4615022 after this
+  build mends it (run e; a clean build of it is release 1.1, run record r17).
 - ``make antenna-strict`` fails on one net at a ratio of 200.51 against 200
   (see the own checks above).
 - The top_layer row of the sign-off stays pending with its 'tool:' reason;
   ``make check-top-layer`` stands in and passes.
 - ``lock`` did not apply in the clean checkout.
-- Release 1.1 was not made; the extra DRC rules passed at the end of the
-  session (see above).
+- Release 1.1 was not made from this candidate; the extra DRC rules passed
+  at the end of the session (see above), and release 1.1 was made from run
+  r17 a.

@@ -2,19 +2,17 @@
 
 Baluster-TCF is a 16-channel timing-capture chip for a benchtop logic analyzer, in IHP SG13G2. It samples each channel at 200 MS/s on a 100 MHz source-synchronous bus, removes each channel's calibrated skew, flags pulses narrower than the programmed sample period, and stores a 64-bit record for every 5 ns instant at which some channel changes. Records wait in a 2,048-entry buffer of eight 256x64 SRAM banks and leave on an 8-bit source-synchronous bus; an SPI port reaches the registers and starts the memory BIST. The core runs at 133 MHz. The chip is one flat level, `tcf_chip`: 79 pads, the core `tcf_core` and the eight banks.
 
-![tcf_chip, run r16 c, the candidate for release 1.1](runs/r16_release_1_1.png)
+![tcf_chip, run r17 a, the candidate for release 1.1](runs/r17_release_1_1.png)
 
-**Release 1.1 has not been made.** Its candidate is run r16 c: a clean checkout of commit af6691d built from an empty `build/` at 8 threads in 72 min, then moved to commit 7d0d4c3, which removes two rows of signoff/pending that no longer had a miss under them and adds a paragraph to the plan, neither read by the flow, so that `make signoff SIGNOFF_FLAGS=--record` redid no stage. A second clean build of af6691d (run r16 d) gave the same final DEF (sha256 b4ea10b0…) and GDS (`strmcmp`), as `make compare-build` shows. The candidate's sign-off ended `SIGNOFF OPEN tcf_chip (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record`: the only miss is the sign-off's top_layer row, which starts with 'tool:' (see below); every other group of `signoff run`, in every mode and at every corner, passes, on the kit's own Liberty views; the project's own checks end `own checks: 12 passed, 1 failed`: `make antenna-strict`, the stricter copy of the kit's antenna deck, marks one net (`net4004`) at a ratio of 200.51 against 200, which the kit's own deck passes (see below). The drc group with the kit's extra rules passed on the candidate's GDS (every deck, no marker, 15,167 s), but it ended only minutes before this session's last commit, so the release commit has not been written. The design is **not signed off**.
+**Release 1.1 has not been made.** Its candidate is run r17 a: a clean checkout of commit e461882 built from an empty `build/` at 8 threads in 72 min, then `make signoff SIGNOFF_FLAGS=--record`, `make handoff` and the drc group with the kit's extra rules; this commit adds to e461882 only the run record, runs/signoff.csv, the run list of signoff/pending's top_layer row and the documents' figures, none read by the flow. A second clean build of e461882 (run r17 b) gave the same final DEF (sha256 781a4c6a…) and GDS (`strmcmp`), as `make compare-build` shows. The sign-off ended `SIGNOFF OPEN tcf_chip (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record`: the only miss is the sign-off's top_layer row, which starts with 'tool:' (see below); every other group of `signoff run`, in every mode and at every corner, passes, on the kit's own Liberty views. The drc group with the kit's extra rules had ended decks 1 to 5 with no marker, but not deck 0, when this commit was written, so the release commit has not been written. The project's own checks end `own checks: 12 passed, 1 failed`: `make antenna-strict`, the stricter copy of the kit's antenna deck, marks one net (`net4004`) at a ratio of 200.51 against 200, which the kit's own deck passes (see below). The design is **not signed off**.
 
-The candidate differs from release 1.0 in this: the flow and the sign-off read the kit's current Liberty views (standard cells at revision 0.1.4, pad cells and SRAM; plan, section Libraries and corners); both ECO rounds repair against the sign-off's own parasitics and the second runs in two passes; each bank's BIST compare ends in a register beside the bank, since the compare of bank 7 missed setup by 0.206 ns on the kit's views (run r15 c); two clean builds of one commit give the same layout; mutant 30 is caught and `DROPPED` is driven to saturation; the hand-off's views carry the sign-off's derates. Run record r16 gives the figures beside release 1.0's.
+The candidate differs from release 1.0 in this: the flow and the sign-off read the kit's current Liberty views (standard cells at revision 0.1.4, pad cells and SRAM; plan, section Libraries and corners); both ECO rounds repair against the sign-off's own parasitics and the second runs in two passes; each bank's BIST compare ends in a register beside the bank, since the compare of bank 7 missed setup by 0.206 ns on the kit's views (run r15 c); a hold endpoint that the second round's repair leaves under its margin gets a delay cell (hold +0.063 ns against +0.011 ns in the candidate r16 c); two clean builds of the release's flow give the same layout (a third, with a trial stage added, did not: see below); mutant 30 is caught and `DROPPED` is driven to saturation; the hand-off's views carry the sign-off's derates. Run record r17 gives the figures beside release 1.0's and the candidate's (run record r16).
 
-**Since release 1.1** the second ECO round gives each hold endpoint that its repair leaves under the 0.08 ns margin a delay cell beside the pin, where the endpoint's setup slack covers one (commit 4615022). Tried on run r16 d's database (run r16 e), hold at the fast corner went from +0.011 to +0.063 ns with setup +0.050 ns, core_clk skew 0.507 ns and electrical and clocks met; no clean build of it has been made. A repair of antennas with the flow's margin on every routed database (run r16 f) did not mend `net4004` and was not kept.
-
-**Release 1.0** (commit de04d51, "Release 1.0: sign-off and hand-off of run r13 b") stays the release. It ended with the same verdict on the flow platform's older views, and on the kit's views its database misses setup by 0.095 ns (run r14 a).
+**Release 1.0** (commit de04d51, "Release 1.0: sign-off and hand-off of run r13 b") stays the release. It ended with the same verdict on the flow platform's older views; on the kit's views its database misses setup by 0.095 ns (run r14 a). It stays buildable from its commit.
 
 ## Targets and results
 
-Figures come from run r16 c (the candidate for release 1.1) unless the last column names another run; runs/ holds each record.
+Figures come from run r17 a (the candidate for release 1.1) unless the last column names another run; runs/ holds each record.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -25,50 +23,50 @@ Figures come from run r16 c (the candidate for release 1.1) unless the last colu
 | Drain clocks per record | at most 8 | 8.000 | `+test=virus` |
 | Records per word, virus load | at least 2 | 2.000 | `+test=virus` |
 | Line and branch coverage | 90% | 100% lines (569 of 569), 100% branches (211 of 211) | signoff `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; survivors 2 and 107 proved unobservable (`make proofs` on af6691d) | signoff `mutants` |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; survivors 2 and 107 proved unobservable (`make proofs` on af6691d, whose RTL e461882 keeps) | signoff `mutants` |
 | Planned size | about 15,000 cells, corrected after the first synthesis (r01) from an estimate of 29,000; ceiling 30,000 | 14,152 cells | signoff `size` |
 | Die area, outline fixed at RTL freeze | 4,435.00 x 1,319.22 um (5,850,741 um2) | 5,850,741 um2 | signoff `goals` |
 | Utilization at placement | 52% | 52.9% | r13 b, floorplan check |
 | Utilization and SRAM channel density, final layout | at most 58% and 51% (plan, section Final layout) | 57.6%, 42.9% | `make check-floorplan-final` |
-| Setup, slow corner, func and bist | 0 ns | +0.051 ns (`expect_stage[1]` to `bank_mismatch[6]`) | signoff `slack` |
+| Setup, slow corner, func and bist | 0 ns | +0.050 ns (`expect_stage[1]` to `bank_mismatch[6]`) | signoff `slack` |
 | Setup, shift | 0 ns | met | signoff `slack` |
-| Hold, every mode | 0 ns | +0.011 ns at the fast corner (`scan_in[2]` to a scan input in bank 4's channel), +0.226 ns at the slow | signoff `slack` |
+| Hold, every mode | 0 ns | +0.063 ns at the fast corner (`rec_d[3]` to the scan input of `record_rest[6]`), +0.226 ns at the slow | signoff `slack` |
 | Recovery and removal | 0 ns | met (recovery +2.651 ns at the slow corner, removal +0.121 ns at the fast) | signoff `slack` |
 | Slew, load and fanout | the kit's limits | met | signoff `electrical` |
 | Clock-pin slew at the typical corner | 150 ps | met on all 4,034 pins (at most 132.7 ps) | signoff `clocks` |
-| Clock skew per domain | 0.6 ns | core_clk 0.508 ns at the slow corner (0.272 at the fast), samp_clk 0.382, spi_sclk 0.329 | `make check-clocks` |
-| Insertion delay from the pad | 3.5 ns | 2.872 ns (core_clk, slow corner) | `make check-clocks` |
+| Clock skew per domain | 0.6 ns | core_clk 0.507 ns at the slow corner (0.272 at the fast), samp_clk 0.382, spi_sclk 0.329 | `make check-clocks` |
+| Insertion delay from the pad | 3.5 ns | 2.871 ns (core_clk, slow corner) | `make check-clocks` |
 | Static IR drop per rail at the virus power | 1.6% | 0.128% VDD, 0.137% VSS | signoff `ir` |
 | Static IR drop at the higher of the two heavy workloads | 1.6% | 0.417% VDD, 0.259% VSS at 38.06 mW in the core and banks (`virus_data`) | `make ir-map` |
 | TopMetal2 spacing (TM2.bR) | none under 5 um | none | `make check-tm2` |
 | Signal wires above Metal5 | none | none (stands in for the sign-off's top_layer row) | `make check-top-layer` |
 | LVS | clean | 26 of 26 | signoff `lvs` |
 | DRC, the kit's main and density decks | clean | clean (935 Pad.fR markers where a bond pad meets its I/O cell, which the tool notes and does not count) | signoff `drc` |
-| DRC, the kit's extra rules | clean | clean: the drc group with every extra deck passes on run r16 c's GDS (15,167 s, no marker) | `signoff run signoff/tcf_chip_drc.toml --only drc` |
+| DRC, the kit's extra rules | clean | decks 1 to 5 clean on run r17 a's GDS; deck 0 had not ended at this commit (it passed on run r16 c's GDS, 15,167 s) (open) | `signoff run signoff/tcf_chip_drc.toml --only drc` |
 | Antenna, the kit's deck and the stricter one | clean | the kit's deck clean; the stricter deck marks one net, `net4004` at the input of `fanout4004`, at a cumulative ratio of 200.51 against 200 (Ant.b, counted once for each layer from Metal3 to TopMetal2: 10 markers) (open) | signoff `antenna`, `make antenna-strict` |
 | Router's checker, opens, shorts | none | none | signoff `routing` |
 | Scan chains, shift, capture and four-state on the final netlist | pass | shift 25 of 25, capture 16 of 16, capture with reset 32 of 32, reset glitch 1,100 of 1,100, four-state 11 of 11; the broken chain, the unreset flop and the glitching reset mux are rejected | `make scan-final` |
 | Memory BIST on the final netlist | passes every bank | passes (`+test=bist` in gatesim) | signoff `gatesim` |
 | Pinout against the pad ring | every pad | 79 of 79 pads match doc/pinout.rst | `make check-pinout` |
-| Hand-off views read back | every view | every view read back (GDS, LEF, Liberty of three corners, two netlists, SPEF of three corners annotating 23,840 of 23,840 routed nets, SDC of three modes); the Liberty views' port errors are listed below | `make handoff` |
-| Rebuilt exactly | the same layout from an empty `build/` | runs r16 c and d: the same final DEF and GDS | `make compare-build` |
+| Hand-off views read back | every view | every view read back (GDS, LEF, Liberty of three corners, two netlists, SPEF of three corners annotating 23,839 of 23,839 routed nets, SDC of three modes); the Liberty views' port errors are listed below | `make handoff` |
+| Rebuilt exactly | the same layout from an empty `build/` | runs r17 a and b: the same final DEF and GDS (also r16 c and d); r17 d, a build with a trial stage after the second ECO round, left their path in the first ECO round (open, cause not known) | `make compare-build` |
 
 ## What is closed and what is open
 
-Closed: the specification (doc/), the reference model and the self-checking top-level testbench (tb/), the RTL of every unit of the architecture (frozen, see below), the constraints of the modes `func`, `shift` and `bist` (constraints/), the flow from synthesis through scan, clock trees, routing, two ECO rounds and the GDS with seal ring and fill, built from an empty `build/` in one `make final` and repeated exactly (r16 c and d), the floorplan checks on the placed and final layouts, the clock skew and insertion check, the TopMetal2 spacing check, the check of signal wires above Metal5, the stricter antenna deck, the IR maps at both heavy workloads, the scan simulations of the final netlist, the pinout check, the hand-off views (`make handoff`), the integration notes (doc/integration.rst), the proofs of two mutant survivors and the Murphi models of the FIFO reset handshake and the record buffer pipeline (model/). For run r16 c, setup, hold, recovery, removal, slew, load and clock-pin slew are met in every mode at every corner on the sign-off's own parasitics and the kit's Liberty views; mutant 30 is caught by the bench's `reset_all` run (29 of 30 mutants); `DROPPED` is driven past 0xFFFF by the `reset_io` run; the hand-off SPEF's drivers without parasitics are named by class and its read-back fails on any routed net left out.
+Closed: the specification (doc/), the reference model and the self-checking top-level testbench (tb/), the RTL of every unit of the architecture (frozen, see below), the constraints of the modes `func`, `shift` and `bist` (constraints/), the flow from synthesis through scan, clock trees, routing, two ECO rounds and the GDS with seal ring and fill, built from an empty `build/` in one `make final` and repeated exactly (r16 c and d, r17 a and b; not assured, see below), the floorplan checks on the placed and final layouts, the clock skew and insertion check, the TopMetal2 spacing check, the check of signal wires above Metal5, the stricter antenna deck, the IR maps at both heavy workloads, the scan simulations of the final netlist, the pinout check, the hand-off views (`make handoff`), the integration notes (doc/integration.rst), the proofs of two mutant survivors and the Murphi models of the FIFO reset handshake and the record buffer pipeline (model/). For run r17 a, setup, hold, recovery, removal, slew, load and clock-pin slew are met in every mode at every corner on the sign-off's own parasitics and the kit's Liberty views; mutant 30 is caught by the bench's `reset_all` run (29 of 30 mutants); `DROPPED` is driven past 0xFFFF by the `reset_io` run; the hand-off SPEF's drivers without parasitics are named by class and its read-back fails on any routed net left out.
 
 Open, and why:
 
-- Release 1.1 has not been made: the extra DRC rules on run r16 c's GDS passed (15,167 s) only minutes before this session's last commit, and main's flow has moved on since the candidate (commit 4615022), so the release commit is left to be written. The candidate's database, sign-off, own checks, hand-off and extra DRC are in run record r16.
-- Hold margin: hold at the fast corner is +0.011 ns on the sign-off's parasitics (run r16 c), from `scan_in[2]` to the scan input of bank 4's `read_register[49]`, under the 0.05 ns that the ECO rounds aim at. The second ECO round's hold repair left that endpoint at +0.011 ns in its own session (RSZ-0064: the repair rolls its hold buffers back once any setup path degrades). Commit 4615022 gives such endpoints a delay cell; on run r16 d's database it reads +0.063 ns (run r16 e), but no clean build of it has been made.
-- Antenna, stricter deck: `make antenna-strict` fails on run r16 c's GDS with 10 markers, all of one net, `net4004` (from `fanout4005`, a buf_1, to five loads), whose cumulative ratio of metal to gate area at the input of `fanout4004` is 200.51 against the deck's 200 (Metal2 117.0, Metal3 82.8, no diode counted). The kit's own deck, which the sign-off runs, passes it, since it counts the driver's diffusion that only a higher metal joins. OpenROAD's own check reads 199.79 against 200 at that input, so the flow's post-route antenna repair, which runs only after a violation, left it. A diode on that net was not added to the candidate, since it changes the GDS and the extra DRC rules on a new GDS take over three hours.
-- Setup margin: +0.051 ns at the slow corner, from `expect_stage[1]` through bank 6's BIST compare into its new register (run r16 c), just over the 0.05 ns that the second ECO round aims at after its loss on routing.
-- The sign-off's top_layer row (signoff/pending) starts with 'tool:': the command counts every port shape above Metal5, and the ports of this padded chip are its TopMetal2 bond pads, so all 61 signal pads count as routing on TopMetal2. `make check-top-layer` stands in for it: it reads the wires and vias of every signal net of the final database and fails on any above Metal5 (none in r16 c), and it rejects its two bad cases. Tried again under signoff 1.6d in runs r07 a to r13 b, r14 b, r15 c and r16 c.
-- The cause of the one divergent build, r11 a, is not known: its first ECO round routed differently from r13 a's on the same input, and 33 repeats of that round (1 to 8 threads, address randomization off, allocator fill patterns) and the clean builds r15 c and d and r16 c and d all repeated exactly (run records r15 and r16). The round prints sums of its placement, guides and route, so that a build that differs shows where.
+- Release 1.1 has not been made: deck 0 of the kit's extra DRC rules on run r17 a's GDS had not ended when this commit was written (decks 1 to 5 ended with no marker; deck 0 took 14,973 s on run r16 c's GDS). Every other run that the release needs has ended on r17 a: sign-off, own checks, hand-off, platform views, and the second clean build r17 b (run record r17).
+- Antenna, stricter deck: `make antenna-strict` fails on run r17 a's GDS with 10 markers, all of one net, `net4004` (from `fanout4005`, a buf_1, to five loads), whose cumulative ratio of metal to gate area at the input of `fanout4004` is 200.51 against the deck's 200 (Metal2 117.0, Metal3 82.8, no diode counted); runs r16 c and r17 a route that net alike. The kit's own deck, which the sign-off runs, passes it, since it counts the driver's diffusion that only a higher metal joins. OpenROAD's own check reads 199.79 against 200 at that input, so the flow's post-route antenna repair, which runs only after a violation, left it. A diode on that net, placed by the flow, is not in the candidate, since it changes the GDS and the extra DRC rules on a new GDS take over four hours. A stage that puts a diode at each gate within 5% of its limit mended it on run r17 b's database (run r17 c: no marker, setup +0.056 ns, hold +0.063 ns), but it is kept, after the candidate, as a trial target only (`make antenna-margin`), since its clean build (r17 d) did not repeat runs r17 a and b (below).
+- Setup margin: +0.050 ns at the slow corner, from `expect_stage[1]` through bank 6's BIST compare into its register (run r17 a), at the 0.05 ns that the second ECO round aims at after its loss on routing, not above it.
+- Hold at the fast corner, +0.063 ns (run r17 a), ends on one of three scan inputs of `record_rest` to which the resizer refuses a delay cell (RSZ-3017); the repair left them over the 0.05 ns aimed at.
+- The sign-off's top_layer row (signoff/pending) starts with 'tool:': the command counts every port shape above Metal5, and the ports of this padded chip are its TopMetal2 bond pads, so all 61 signal pads count as routing on TopMetal2. `make check-top-layer` stands in for it: it reads the wires and vias of every signal net of the final database and fails on any above Metal5 (none in r17 a), and it rejects its two bad cases. Tried again under signoff 1.6d in runs r07 a to r13 b, r14 b, r15 c, r16 c and r17 a.
+- Rebuilt exactly is shown, not assured: runs r17 a and b, r16 c and d and r15 c and d each repeated exactly, and 33 repeats of r11 a's first ECO round (1 to 8 threads, address randomization off, allocator fill patterns) all agreed, but two builds left the common path in the first ECO round, with the same metrics for every stage before it: r11 a (against r13 a) and r17 d, a clean build of e461882 with a trial stage after the second round, whose round printed other sums than r17 a and b (run record r17). The cause is not known. The round prints sums of its placement, guides and route, so that a build that differs shows where.
 - The Liberty views of the hand-off cannot hold the `set_max_delay` from `spi_cs_n` to `spi_miso` of the constraints; doc/integration.rst, section Timing views, gives the bound that a user adds. The views' input checks carry the sign-off's derates.
-- A second balance of `core_clk` in the second ECO round was tried twice (runs r15 e and r16 t) and reverted both times: it lowered skew (0.459 and 0.550 ns) but left clock pins over 150 ps at the typical corner and a load over its limit. Run r16 c's skew is 0.508 ns against 0.6 without it.
-- The final-layout ceilings of 58% utilization and 51% channel density are the highest figures that routing has met (plan, section Final layout), not limits shown to route with margin. Global route of r16 c needed 12 of its 30 extra rounds, and a build with two BIST compare registers a bank (r16 a and b) overflowed by one track in ten gcells at the mouths of the third column's channel.
-- The lock check applies only where the customer's locked limits lie beside the checkout, so it did not apply in the clean checkouts of r11 a, r13 a, r13 b, r15 c and r16 c; it passed in the work tree (r14 b).
+- A second balance of `core_clk` in the second ECO round was tried twice (runs r15 e and r16 t) and reverted both times: it lowered skew (0.459 and 0.550 ns) but left clock pins over 150 ps at the typical corner and a load over its limit. Run r17 a's skew is 0.507 ns against 0.6 without it.
+- The final-layout ceilings of 58% utilization and 51% channel density are the highest figures that routing has met (plan, section Final layout), not limits shown to route with margin. Global route of r16 c and of r17 a each needed 12 of its 30 extra rounds, and a build with two BIST compare registers a bank (r16 a and b) overflowed by one track in ten gcells at the mouths of the third column's channel.
+- The lock check applies only where the customer's locked limits lie beside the checkout, so it did not apply in the clean checkouts of r11 a, r13 a, r13 b, r15 c, r16 c and r17 a; it passed in the work tree (r14 b).
 
 ## RTL freeze
 
@@ -110,7 +108,7 @@ The test command is `make ci`. It runs the unit benches, the sign-off's lock, de
 
 `build/` is the work area; nothing in it is committed.
 
-runs/signoff.csv is written by `signoff run signoff/tcf_chip.toml --record` (last in run r16 c) and committed as the sign-off wrote it; its `record` check holds each later run's main figures to it. After a change that moves them, run with `--record` again and commit the file.
+runs/signoff.csv is written by `signoff run signoff/tcf_chip.toml --record` (last in run r17 a) and committed as the sign-off wrote it; its `record` check holds each later run's main figures to it. After a change that moves them, run with `--record` again and commit the file.
 
 ## Layout of the repository
 
