@@ -12,7 +12,7 @@ ORFS = env TMPDIR=/tmp QT_QPA_PLATFORM=offscreen $(MAKE) --no-print-directory -f
   DESIGN_CONFIG=$(CURDIR)/flow/$(DESIGN).mk WORK_HOME=$(abspath $(BUILD))/orfs
 OPENROAD = openroad -no_init -exit
 
-.PHONY: all synth floorplan place cts global-route route eco eco-timing gds final check-clocks check-tm2 test-check-tm2 ir-map ci-flow check-floorplan test-check-floorplan early clean FORCE
+.PHONY: all synth floorplan place cts global-route route eco eco-timing antenna-margin gds final check-clocks check-tm2 test-check-tm2 ir-map ci-flow check-floorplan test-check-floorplan early clean FORCE
 all: ci-flow
 
 # A stage is redone when the content of its inputs changes, never by file date:
@@ -154,6 +154,24 @@ $(OUT)/eco_timing.odb: $(OUT)/eco.odb $(STAMPS)/eco_timing.sum
 	  grep -E '^(worst slack|tns|eco:)' $(ECO_LOGS)/5_5_eco_timing_$$pass.log; \
 	  layout=eco_timing_$$pass; cp $(ORFS_RESULTS)/eco_timing.odb $(OUT)/$$layout.odb; \
 	done; cp $(OUT)/$$layout.odb $@
+
+# trial, not a stage of make final: diodes at the gates within the antenna
+# margin, on the last round's database (run record Release 1.1: run r17 a,
+# runs c and d; its clean build, run d, did not repeat runs a and b); the
+# GDS is made of the last round's database, as before
+ANTENNA_MARGIN_INPUTS = $(SETUP) flow/route.mk flow/eco.mk flow/antenna_margin.mk flow/antenna_margin.tcl
+include flow/antenna_margin.mk
+
+antenna-margin: $(OUT)/antenna_margin.odb
+
+$(STAMPS)/antenna_margin.sum: FORCE
+	$(call stamp,$(ANTENNA_MARGIN_INPUTS),openroad -version)
+
+$(OUT)/antenna_margin.odb: $(OUT)/eco_timing.odb $(STAMPS)/antenna_margin.sum
+	cp $< $(ORFS_RESULTS)/5_route.odb
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/antenna_margin.tcl RUN_LOG_NAME_STEM=5_6_antenna_margin run > /dev/null
+	grep '^antenna margin' $(ECO_LOGS)/5_6_antenna_margin.log
+	cp $(ORFS_RESULTS)/antenna_margin.odb $@
 
 # gds: final database and report, seal ring, stream, then metal and front-end fill
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout

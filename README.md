@@ -100,6 +100,7 @@ The test command is `make ci`. It runs the unit benches, the sign-off's lock, de
 | `make band-figures` | the logic band's figures of run record r10 from a final database |
 | `make handoff` | GDS with seal ring and fill, abstract LEF, Liberty per corner each in a session of its own, netlists with and without physical cells, the sign-off's SPEF per corner and SDC per mode |
 | `make handoff-check`, `test-handoff-check` | each hand-off view read back in a fresh session, and two bad LEF files it must reject |
+| `make antenna-margin` | trial, not a stage of `make final`: a diode beside each gate within 5% of its antenna limit on the second ECO round's database, into build/tcf_chip/antenna_margin.odb (run record r17, runs c and d) |
 | `make test-meet` | the bench's count of the rules where requests meet, seen to fail on a row left unmarked |
 | `make proofs`, `test-proofs` | the proofs of the mutants that no port shows, and a visible mutant the equivalence proof must reject; outside CI |
 | `make early` | `signoff run --early` on the placed database |
