@@ -209,12 +209,12 @@ the run did not produce.
      - -
      - -
    * - r17_release_1_1 (a, b)
-     - candidate for release 1.1: two clean builds of e461882, same final DEF and GDS; whole sign-off, hand-off and extra DRC rules of a
+     - release 1.1: two clean builds of e461882, same final DEF and GDS; whole sign-off, hand-off and extra DRC rules of a
      - +0.050
      - 0
      - +0.063
      - 0
-     - 0 (kit's main and density decks; extra rules: decks 1 to 5 clean, deck 0 not ended)
+     - 0 (kit's main and density decks; extra rules: clean)
      - 485,350 final
    * - r17_release_1_1 (c)
      - after the candidate: diodes at the gates within 5% of the antenna limit, on b's second-round database; timing groups, routing, antenna, drc, lvs and antenna-strict (trial target only)

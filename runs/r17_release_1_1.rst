@@ -1,15 +1,16 @@
-Release 1.1, its candidate: run r17 a
-=====================================
+Release 1.1: run r17 a
+======================
 
-The candidate for release 1.1 is run a: a clean clone of commit e461882 with an empty
+Release 1.1 is run a: a clean clone of commit e461882 with an empty
 ``build/`` folder and 8 threads (``NUM_CORES``), ``make final``, signoff
 1.6d, ``make signoff SIGNOFF_FLAGS=--record``, ``make handoff``, and the drc
 group with the kit's extra rules (signoff/tcf_chip_drc.toml, its own
 ``--out``) on the same GDS. Run b, a second clean clone of e461882 built
-beside it, gave the same final DEF and GDS. The commit of this record adds
-it, the sign-off's figures (runs/signoff.csv), the run list of the
-top_layer row in signoff/pending and the documents' figures to e461882, and
-changes nothing that the flow reads. The verdict::
+beside it, gave the same final DEF and GDS. The release commit adds to
+e461882 this record, the sign-off's figures (runs/signoff.csv), the run
+list of the top_layer row in signoff/pending, the documents' figures and the
+trial target ``make antenna-margin`` (runs c and d), which feeds no stage of
+``make final``, and changes nothing that ``make final`` reads. The verdict::
 
    SIGNOFF OPEN tcf_chip (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
 
@@ -71,7 +72,7 @@ typical corner), ``drc`` (the kit's main and density decks, 1,428 s),
 30, 19 of 20), ``power`` (62.05 mW on ``test=virus``) and ``ir`` (0.128% on
 VDD, 0.137% on VSS). ``lock`` did not apply, since the clean checkout has
 no copy of the customer's locked limits beside it. ``record`` did not
-apply: ``--record`` wrote runs/signoff.csv, which this commit holds.
+apply: ``--record`` wrote runs/signoff.csv, which the release commit holds.
 The top_layer row is the only pending row.
 
 Worst slacks on the sign-off's parasitics and the kit's Liberty views:
@@ -134,7 +135,7 @@ The project's own checks (``make signoff``) ended ``own checks: 12 passed,
 Timing on the platform's older views
 ------------------------------------
 
-The candidate's layout on the flow platform's older views (``-D cells`` and
+The release layout on the flow platform's older views (``-D cells`` and
 ``-D banks`` naming the platform's Liberty folder, ``--only
 corners,parasitics,slack``, its own ``--out``, in run b's folder, whose
 layout is run a's): setup +0.132 ns and hold +0.076 ns, 57 of 57 items.
@@ -162,21 +163,28 @@ Extra DRC rules
 
 ``signoff run signoff/tcf_chip_drc.toml --only drc --out
 build/signoff/drc_extra`` started on run a's GDS as soon as it existed
-(18:02). Decks 1, 2, 3 and 5 ended within 20 minutes and deck 4 (latch-up
-rules) after 12,721 s, all with no marker. Deck 0 (front-end rules, flat on
-one thread), which took 14,973 s on run r16 c's GDS, had not ended when
-this record was committed, so the release commit has not been written.
+(18:02). Decks 1, 2, 3 and 5 ended within 20 minutes, deck 4 (latch-up
+rules) after 12,721 s and deck 0 (front-end rules, flat on one thread) after
+16,197 s, all with no marker::
 
-Release 1.0 and the candidates
-------------------------------
+   PASS  drc          3 of 3 items passed, 16476 s
+     note: not counted: 935 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
 
-.. list-table:: Release 1.0 and the candidates r16 c and r17 a (ns unless named)
+It ended at 22:33, after the record was first committed (93380c4), and the
+release commit was written after it. Deck 4 took a sixth longer and deck 0
+a twelfth longer than on run r16 c's GDS, with other runs beside them on the
+machine.
+
+Release 1.0 and release 1.1
+---------------------------
+
+.. list-table:: Release 1.0, the candidate r16 c and release 1.1 (ns unless named)
    :header-rows: 1
 
    * - Figure
      - 1.0 (r13 b), platform's views
      - candidate (r16 c), kit's views
-     - candidate (r17 a), kit's views
+     - 1.1 (r17 a), kit's views
    * - Verdict
      - SIGNOFF OPEN, 27 passed; open: routing (top_layer, 'tool:')
      - SIGNOFF OPEN, 27 passed; open: routing (top_layer, 'tool:')
@@ -228,7 +236,7 @@ Release 1.0 and the candidates
    * - Extra DRC rules
      - decks 0 and 4 not ended
      - clean (15,167 s)
-     - decks 1 to 5 clean; deck 0 not ended
+     - clean (16,476 s)
    * - Rebuilt exactly
      - not shown (r11 a differed)
      - r16 c and d, same final DEF and GDS
@@ -238,7 +246,7 @@ Release 1.0 and the candidates
      - +0.133, +0.029
      - +0.132, +0.076
 
-What changed from release 1.0 in the candidate, and why: the kit's Liberty views in the
+What changed from release 1.0, and why: the kit's Liberty views in the
 flow and at every sign-off corner (run record r14), on which release 1.0's
 database missed setup by 0.095 ns; both ECO rounds on the sign-off's own
 parasitics, and the second in two passes (run record r15); the BIST
@@ -331,7 +339,7 @@ only by the trial stage after the second round, left the common path in the
 first ECO round, and the cause, which run r11 a already showed, is still
 not known. And the stage's own repeatability was not shown, since runs c
 and d started from different databases. The stage is therefore not part of
-``make final``: the commit after the candidate keeps it as a trial target,
+``make final``: commit d4e4963 keeps it as a trial target,
 ``make antenna-margin``, which writes build/tcf_chip/antenna_margin.odb and
 feeds nothing, and the GDS is made of the second round's database as in
 the candidate.

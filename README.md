@@ -2,17 +2,17 @@
 
 Baluster-TCF is a 16-channel timing-capture chip for a benchtop logic analyzer, in IHP SG13G2. It samples each channel at 200 MS/s on a 100 MHz source-synchronous bus, removes each channel's calibrated skew, flags pulses narrower than the programmed sample period, and stores a 64-bit record for every 5 ns instant at which some channel changes. Records wait in a 2,048-entry buffer of eight 256x64 SRAM banks and leave on an 8-bit source-synchronous bus; an SPI port reaches the registers and starts the memory BIST. The core runs at 133 MHz. The chip is one flat level, `tcf_chip`: 79 pads, the core `tcf_core` and the eight banks.
 
-![tcf_chip, run r17 a, the candidate for release 1.1](runs/r17_release_1_1.png)
+![tcf_chip, run r17 a, release 1.1](runs/r17_release_1_1.png)
 
-**Release 1.1 has not been made.** Its candidate is run r17 a: a clean checkout of commit e461882 built from an empty `build/` at 8 threads in 72 min, then `make signoff SIGNOFF_FLAGS=--record`, `make handoff` and the drc group with the kit's extra rules; this commit adds to e461882 only the run record, runs/signoff.csv, the run list of signoff/pending's top_layer row and the documents' figures, none read by the flow. A second clean build of e461882 (run r17 b) gave the same final DEF (sha256 781a4c6a…) and GDS (`strmcmp`), as `make compare-build` shows. The sign-off ended `SIGNOFF OPEN tcf_chip (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record`: the only miss is the sign-off's top_layer row, which starts with 'tool:' (see below); every other group of `signoff run`, in every mode and at every corner, passes, on the kit's own Liberty views. The drc group with the kit's extra rules had ended decks 1 to 5 with no marker, but not deck 0, when this commit was written, so the release commit has not been written. The project's own checks end `own checks: 12 passed, 1 failed`: `make antenna-strict`, the stricter copy of the kit's antenna deck, marks one net (`net4004`) at a ratio of 200.51 against 200, which the kit's own deck passes (see below). The design is **not signed off**.
+**Release 1.1** is the commit "Release 1.1: sign-off and hand-off of run r17 a". Run r17 a is a clean checkout of commit e461882 built from an empty `build/` at 8 threads in 72 min, then `make signoff SIGNOFF_FLAGS=--record`, `make handoff` and the drc group with the kit's extra rules; the release commit adds to e461882 only the run record, runs/signoff.csv, the run list of signoff/pending's top_layer row, the documents' figures and the trial target `make antenna-margin`, none read by `make final`. A second clean build of e461882 (run r17 b) gave the same final DEF (sha256 781a4c6a…) and GDS (`strmcmp`), as `make compare-build` shows. The sign-off ended `SIGNOFF OPEN tcf_chip (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record`: the only miss is the sign-off's top_layer row, which starts with 'tool:' (see below); every other group of `signoff run`, in every mode and at every corner, passes, on the kit's own Liberty views. The drc group with the kit's extra rules passed on the release GDS (every deck, no marker, 16,476 s). The project's own checks end `own checks: 12 passed, 1 failed`: `make antenna-strict`, the stricter copy of the kit's antenna deck, marks one net (`net4004`) at a ratio of 200.51 against 200, which the kit's own deck passes (see below). The design is **not signed off**.
 
-The candidate differs from release 1.0 in this: the flow and the sign-off read the kit's current Liberty views (standard cells at revision 0.1.4, pad cells and SRAM; plan, section Libraries and corners); both ECO rounds repair against the sign-off's own parasitics and the second runs in two passes; each bank's BIST compare ends in a register beside the bank, since the compare of bank 7 missed setup by 0.206 ns on the kit's views (run r15 c); a hold endpoint that the second round's repair leaves under its margin gets a delay cell (hold +0.063 ns against +0.011 ns in the candidate r16 c); two clean builds of the release's flow give the same layout (a third, with a trial stage added, did not: see below); mutant 30 is caught and `DROPPED` is driven to saturation; the hand-off's views carry the sign-off's derates. Run record r17 gives the figures beside release 1.0's and the candidate's (run record r16).
+Release 1.1 differs from release 1.0 in this: the flow and the sign-off read the kit's current Liberty views (standard cells at revision 0.1.4, pad cells and SRAM; plan, section Libraries and corners); both ECO rounds repair against the sign-off's own parasitics and the second runs in two passes; each bank's BIST compare ends in a register beside the bank, since the compare of bank 7 missed setup by 0.206 ns on the kit's views (run r15 c); a hold endpoint that the second round's repair leaves under its margin gets a delay cell (hold +0.063 ns against +0.011 ns in the candidate r16 c); two clean builds of the release's flow give the same layout (a third, with a trial stage added, did not: see below); mutant 30 is caught and `DROPPED` is driven to saturation; the hand-off's views carry the sign-off's derates. Run record r17 gives the figures beside release 1.0's and the candidate's (run record r16).
 
-**Release 1.0** (commit de04d51, "Release 1.0: sign-off and hand-off of run r13 b") stays the release. It ended with the same verdict on the flow platform's older views; on the kit's views its database misses setup by 0.095 ns (run r14 a). It stays buildable from its commit.
+**Release 1.0** (commit de04d51, "Release 1.0: sign-off and hand-off of run r13 b") ended with the same verdict on the flow platform's older views; on the kit's views its database misses setup by 0.095 ns (run r14 a). It stays buildable from its commit.
 
 ## Targets and results
 
-Figures come from run r17 a (the candidate for release 1.1) unless the last column names another run; runs/ holds each record.
+Figures come from run r17 a (release 1.1) unless the last column names another run; runs/ holds each record.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -42,7 +42,7 @@ Figures come from run r17 a (the candidate for release 1.1) unless the last colu
 | Signal wires above Metal5 | none | none (stands in for the sign-off's top_layer row) | `make check-top-layer` |
 | LVS | clean | 26 of 26 | signoff `lvs` |
 | DRC, the kit's main and density decks | clean | clean (935 Pad.fR markers where a bond pad meets its I/O cell, which the tool notes and does not count) | signoff `drc` |
-| DRC, the kit's extra rules | clean | decks 1 to 5 clean on run r17 a's GDS; deck 0 had not ended at this commit (it passed on run r16 c's GDS, 15,167 s) (open) | `signoff run signoff/tcf_chip_drc.toml --only drc` |
+| DRC, the kit's extra rules | clean | clean: the drc group with every extra deck passes on run r17 a's GDS (16,476 s, no marker) | `signoff run signoff/tcf_chip_drc.toml --only drc` |
 | Antenna, the kit's deck and the stricter one | clean | the kit's deck clean; the stricter deck marks one net, `net4004` at the input of `fanout4004`, at a cumulative ratio of 200.51 against 200 (Ant.b, counted once for each layer from Metal3 to TopMetal2: 10 markers) (open) | signoff `antenna`, `make antenna-strict` |
 | Router's checker, opens, shorts | none | none | signoff `routing` |
 | Scan chains, shift, capture and four-state on the final netlist | pass | shift 25 of 25, capture 16 of 16, capture with reset 32 of 32, reset glitch 1,100 of 1,100, four-state 11 of 11; the broken chain, the unreset flop and the glitching reset mux are rejected | `make scan-final` |
@@ -57,8 +57,7 @@ Closed: the specification (doc/), the reference model and the self-checking top-
 
 Open, and why:
 
-- Release 1.1 has not been made: deck 0 of the kit's extra DRC rules on run r17 a's GDS had not ended when this commit was written (decks 1 to 5 ended with no marker; deck 0 took 14,973 s on run r16 c's GDS). Every other run that the release needs has ended on r17 a: sign-off, own checks, hand-off, platform views, and the second clean build r17 b (run record r17).
-- Antenna, stricter deck: `make antenna-strict` fails on run r17 a's GDS with 10 markers, all of one net, `net4004` (from `fanout4005`, a buf_1, to five loads), whose cumulative ratio of metal to gate area at the input of `fanout4004` is 200.51 against the deck's 200 (Metal2 117.0, Metal3 82.8, no diode counted); runs r16 c and r17 a route that net alike. The kit's own deck, which the sign-off runs, passes it, since it counts the driver's diffusion that only a higher metal joins. OpenROAD's own check reads 199.79 against 200 at that input, so the flow's post-route antenna repair, which runs only after a violation, left it. A diode on that net, placed by the flow, is not in the candidate, since it changes the GDS and the extra DRC rules on a new GDS take over four hours. A stage that puts a diode at each gate within 5% of its limit mended it on run r17 b's database (run r17 c: no marker, setup +0.056 ns, hold +0.063 ns), but it is kept, after the candidate, as a trial target only (`make antenna-margin`), since its clean build (r17 d) did not repeat runs r17 a and b (below).
+- Antenna, stricter deck: `make antenna-strict` fails on run r17 a's GDS with 10 markers, all of one net, `net4004` (from `fanout4005`, a buf_1, to five loads), whose cumulative ratio of metal to gate area at the input of `fanout4004` is 200.51 against the deck's 200 (Metal2 117.0, Metal3 82.8, no diode counted); runs r16 c and r17 a route that net alike. The kit's own deck, which the sign-off runs, passes it, since it counts the driver's diffusion that only a higher metal joins. OpenROAD's own check reads 199.79 against 200 at that input, so the flow's post-route antenna repair, which runs only after a violation, left it. A diode on that net, placed by the flow, is not in release 1.1, since it changes the GDS and the extra DRC rules on a new GDS take over four hours. A stage that puts a diode at each gate within 5% of its limit mended it on run r17 b's database (run r17 c: no marker, setup +0.056 ns, hold +0.063 ns), but it is kept as a trial target only (`make antenna-margin`, commit d4e4963), since its clean build (r17 d) did not repeat runs r17 a and b (below).
 - Setup margin: +0.050 ns at the slow corner, from `expect_stage[1]` through bank 6's BIST compare into its register (run r17 a), at the 0.05 ns that the second ECO round aims at after its loss on routing, not above it.
 - Hold at the fast corner, +0.063 ns (run r17 a), ends on one of three scan inputs of `record_rest` to which the resizer refuses a delay cell (RSZ-3017); the repair left them over the 0.05 ns aimed at.
 - The sign-off's top_layer row (signoff/pending) starts with 'tool:': the command counts every port shape above Metal5, and the ports of this padded chip are its TopMetal2 bond pads, so all 61 signal pads count as routing on TopMetal2. `make check-top-layer` stands in for it: it reads the wires and vias of every signal net of the final database and fails on any above Metal5 (none in r17 a), and it rejects its two bad cases. Tried again under signoff 1.6d in runs r07 a to r13 b, r14 b, r15 c, r16 c and r17 a.
