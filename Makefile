@@ -106,7 +106,7 @@ $(OUT)/routed.odb: $(OUT)/global_routed.odb
 
 # repair on the routed database with extracted parasitics, and incremental
 # routing of the nets it touched
-ECO_INPUTS = $(SETUP) flow/eco.mk flow/eco.tcl flow/eco_clock.tcl flow/eco_electrical.tcl flow/post_detail_route.tcl
+ECO_INPUTS = $(SETUP) flow/eco.mk flow/eco.tcl flow/order.tcl flow/eco_clock.tcl flow/eco_electrical.tcl flow/post_detail_route.tcl
 include flow/eco.mk
 
 eco: $(OUT)/eco.odb
@@ -128,7 +128,7 @@ $(OUT)/eco.odb: $(OUT)/routed.odb $(STAMPS)/eco.sum
 # parasitics of it, one SPEF per corner, with only the touched nets routed
 # again. It runs TCF_ECO_TIMING_PASSES times, each pass on the last one's
 # database and the sign-off's parasitics of it
-ECO_TIMING_INPUTS = $(SETUP) flow/eco.mk flow/eco_timing.mk flow/eco_timing.tcl flow/eco_clock_typical.tcl \
+ECO_TIMING_INPUTS = $(SETUP) flow/eco.mk flow/eco_timing.mk flow/eco_timing.tcl flow/order.tcl flow/eco_clock_typical.tcl \
   flow/corner_views.tcl constraints/$(DESIGN)_func.sdc flow/post_detail_route.tcl
 include flow/eco_timing.mk
 ECO_LOGS = $(BUILD)/orfs/logs/ihp-sg13g2/$(DESIGN)/base

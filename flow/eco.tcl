@@ -1,6 +1,7 @@
 # timing and electrical repair on the routed database, against sign-off's
 # parasitics of its wires, then a new detailed route on the updated guides
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(TCF_FLOW)/order.tcl
 load_design 5_route.odb 5_route.sdc
 set ::clock_tree_built 1
 read_sdc $::env(TCF_SDC)
@@ -63,7 +64,7 @@ for { set round 0 } { $round < 3 } { incr round } {
   if { [llength $pins] == 0 } {
     break
   }
-  foreach pin [lsort -unique $pins] {
+  foreach pin [tcf_by_name $pins] {
     set box [[sta::sta_to_db_pin $pin] getBBox]
     set x [expr { ([$box xMin] + [$box xMax]) / 2000.0 }]
     set y [expr { ([$box yMin] + [$box yMax]) / 2000.0 }]

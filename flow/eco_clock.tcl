@@ -83,7 +83,7 @@ for { set round 0 } { $round < 4 } { incr round } {
       }
     }
   }
-  foreach inst [lsort -unique $drivers] {
+  foreach inst [tcf_by_name $drivers] {
     incr grown [eco_upsize $inst]
   }
   puts "eco: clock slew round $round, [llength [lsort -unique $drivers]] drivers over, $grown grown"
@@ -105,7 +105,7 @@ foreach pin $clock_pins {
   }
 }
 set far_buffers 0
-foreach net [lsort -unique $far_nets] {
+foreach net [tcf_by_name $far_nets] {
   set driver [eco_driver $net]
   if { $driver == "" } {
     continue

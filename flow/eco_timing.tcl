@@ -4,6 +4,7 @@
 # moved are routed again, so that the rest of the routing stays as
 # sign-off read it
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(TCF_FLOW)/order.tcl
 load_design 5_route.odb 5_route.sdc
 set ::clock_tree_built 1
 read_sdc $::env(TCF_SDC)
@@ -65,7 +66,7 @@ for { set round 0 } { $round < 3 } { incr round } {
     }
   }
   set grown 0
-  foreach inst [lsort -unique $drivers] {
+  foreach inst [tcf_by_name $drivers] {
     set index [lsearch -exact $sizes [[$inst getMaster] getName]]
     if { $index >= 0 && $index < [llength $sizes] - 1 && ![$inst isDoNotTouch] } {
       $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr { $index + 1 }]]]
@@ -238,7 +239,7 @@ foreach end [lsort -unique $ends] {
   }
   lappend pins $pin
 }
-foreach pin [lsort -unique $pins] {
+foreach pin [tcf_by_name $pins] {
   set box [[sta::sta_to_db_pin $pin] getBBox]
   set x [expr { ([$box xMin] + [$box xMax]) / 2000.0 }]
   set y [expr { ([$box yMin] + [$box yMax]) / 2000.0 }]
@@ -440,7 +441,7 @@ for { set round 0 } { $round < 3 } { incr round } {
   }
   set grown 0
   set moved 0
-  foreach inst [lsort -unique $drivers] {
+  foreach inst [tcf_by_name $drivers] {
     if { [$inst isDoNotTouch] || [[$inst getMaster] isBlock] } {
       continue
     }
