@@ -5,6 +5,10 @@ SHELL := /bin/bash
 BUILD ?= build
 DESIGN = tcf_chip
 OUT = $(BUILD)/$(DESIGN)
+
+# the layout that the own checks and the hand-off read: final, the base, or
+# antenna, the antenna ECO's
+LAYOUT ?= final
 STAMPS = $(BUILD)/stamps
 ORFS_RESULTS = $(BUILD)/orfs/results/ihp-sg13g2/$(DESIGN)/base
 ORFS_REPORTS = $(BUILD)/orfs/reports/ihp-sg13g2/$(DESIGN)/base
@@ -12,7 +16,7 @@ ORFS = env TMPDIR=/tmp QT_QPA_PLATFORM=offscreen $(MAKE) --no-print-directory -f
   DESIGN_CONFIG=$(CURDIR)/flow/$(DESIGN).mk WORK_HOME=$(abspath $(BUILD))/orfs
 OPENROAD = openroad -no_init -exit
 
-.PHONY: all synth floorplan place cts global-route route eco eco-timing antenna-margin gds final check-clocks check-tm2 test-check-tm2 ir-map ci-flow check-floorplan test-check-floorplan early clean FORCE
+.PHONY: all synth floorplan place cts global-route route eco eco-timing gds final antenna-eco check-clocks check-tm2 test-check-tm2 ir-map ci-flow check-floorplan test-check-floorplan early clean FORCE
 all: ci-flow
 
 # A stage is redone when the content of its inputs changes, never by file date:
@@ -26,7 +30,7 @@ define stamp
 endef
 
 # the work area and the settings of reports, which no stage reads
-REPORT_SETTINGS = BUILD=% OTHER=% PICTURE_% SIGNOFF_% TIMING_% VIRUS_%
+REPORT_SETTINGS = BUILD=% OTHER=% LAYOUT=% PICTURE_% SIGNOFF_% TIMING_% VIRUS_%
 
 RTL = $(or $(VERILOG_FILES),$(sort $(wildcard rtl/*.v)))
 SDC = constraints/$(DESIGN)_flow.sdc constraints/$(DESIGN)_common.sdc
@@ -155,24 +159,6 @@ $(OUT)/eco_timing.odb: $(OUT)/eco.odb $(STAMPS)/eco_timing.sum
 	  layout=eco_timing_$$pass; cp $(ORFS_RESULTS)/eco_timing.odb $(OUT)/$$layout.odb; \
 	done; cp $(OUT)/$$layout.odb $@
 
-# trial, not a stage of make final: diodes at the gates within the antenna
-# margin, on the last round's database (run record Release 1.1: run r17 a,
-# runs c and d; its clean build, run d, did not repeat runs a and b); the
-# GDS is made of the last round's database, as before
-ANTENNA_MARGIN_INPUTS = $(SETUP) flow/route.mk flow/eco.mk flow/antenna_margin.mk flow/antenna_margin.tcl
-include flow/antenna_margin.mk
-
-antenna-margin: $(OUT)/antenna_margin.odb
-
-$(STAMPS)/antenna_margin.sum: FORCE
-	$(call stamp,$(ANTENNA_MARGIN_INPUTS),openroad -version)
-
-$(OUT)/antenna_margin.odb: $(OUT)/eco_timing.odb $(STAMPS)/antenna_margin.sum
-	cp $< $(ORFS_RESULTS)/5_route.odb
-	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/antenna_margin.tcl RUN_LOG_NAME_STEM=5_6_antenna_margin run > /dev/null
-	grep '^antenna margin' $(ECO_LOGS)/5_6_antenna_margin.log
-	cp $(ORFS_RESULTS)/antenna_margin.odb $@
-
 # gds: final database and report, seal ring, stream, then metal and front-end fill
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_SCRIPTS = $(KIT_KLAYOUT)/tech/scripts
@@ -210,6 +196,50 @@ $(OUT)/final.gds: $(GDS_DIR)/$(DESIGN).gds
 
 $(OUT)/final.spef: $(GDS_DIR)/$(DESIGN).gds
 	cp $(ORFS_RESULTS)/6_final.spef $@
+
+# antenna ECO on the base's final database, in a flow variant of its own
+# with its own database, GDS and SPEF. The base's stages are not changed by
+# it, and no RTL or test changes, so eco/ holds no patch
+include eco/antenna.mk
+ECO_VARIANT = antenna
+ECO_ORFS = TCF_ANTENNA_ECO_MARGIN=$(TCF_ANTENNA_ECO_MARGIN) TCF_ANTENNA_ECO_DIODE=$(TCF_ANTENNA_ECO_DIODE) \
+  TCF_ANTENNA_ECO_ROUNDS=$(TCF_ANTENNA_ECO_ROUNDS) $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
+ECO_RESULTS = $(BUILD)/orfs/results/ihp-sg13g2/$(DESIGN)/$(ECO_VARIANT)
+ECO_GDS_DIR = $(BUILD)/gds_$(ECO_VARIANT)
+ANTENNA_ECO_INPUTS = $(SETUP) flow/eco.mk eco/antenna.mk eco/antenna.tcl
+
+antenna-eco: $(OUT)/antenna.odb $(OUT)/antenna.gds $(OUT)/antenna.spef
+
+$(STAMPS)/antenna_eco.sum: FORCE
+	$(call stamp,$(ANTENNA_ECO_INPUTS),openroad -version)
+
+$(ECO_RESULTS)/antenna.odb: $(OUT)/final.odb $(STAMPS)/antenna_eco.sum
+	@mkdir -p $(@D)
+	cp $< $(@D)/5_route.odb
+	cp $(ORFS_RESULTS)/6_final.sdc $(@D)/5_route.sdc
+	$(ECO_ORFS) RUN_SCRIPT=$(CURDIR)/eco/antenna.tcl RUN_LOG_NAME_STEM=7_antenna_eco run > /dev/null
+	grep '^antenna eco' $(BUILD)/orfs/logs/ihp-sg13g2/$(DESIGN)/$(ECO_VARIANT)/7_antenna_eco.log
+
+# the ECO's layout is finished and streamed as the base's is, with the
+# base's seal ring
+$(ECO_GDS_DIR)/$(DESIGN).gds: $(ECO_RESULTS)/antenna.odb $(GDS_DIR)/$(DESIGN).gds
+	@mkdir -p $(@D) $(BUILD)/orfs/objects/ihp-sg13g2/$(DESIGN)/$(ECO_VARIANT)
+	cp $< $(ECO_RESULTS)/5_route.odb
+	$(ECO_ORFS) do-finish
+	$(ECO_ORFS) do-gds
+	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd output_file=$(@D)/metal_fill.gds \
+	  $(ECO_RESULTS)/6_final.gds > $(@D)/metal_fill.log 2>&1
+	klayout -b -r flow/fill_front_end.py -rd input_file=$(@D)/metal_fill.gds -rd output_file=$@ \
+	  -rd top_cell=$(DESIGN) | tee $(@D)/front_end_fill.log
+
+$(OUT)/antenna.odb: $(ECO_GDS_DIR)/$(DESIGN).gds
+	cp $(ECO_RESULTS)/6_final.odb $@
+
+$(OUT)/antenna.gds: $(ECO_GDS_DIR)/$(DESIGN).gds
+	cp $< $@
+
+$(OUT)/antenna.spef: $(ECO_GDS_DIR)/$(DESIGN).gds
+	cp $(ECO_RESULTS)/6_final.spef $@
 
 # a second build of the same commit from an empty build folder, given as
 # OTHER, must give the same final layout: the final DEF, which holds every
@@ -251,10 +281,10 @@ test-compare-build:
 # clock skew and insertion delay from the pad, every domain, mode and corner,
 # on the sign-off's own parasitics of each corner
 CLOCK_LIMITS = TCF_SKEW_LIMIT=0.6 TCF_INSERTION_LIMIT=3.5
-FINAL_SPEF = $(BUILD)/signoff/final_parasitics/parasitics
+FINAL_SPEF = $(BUILD)/signoff/$(LAYOUT)_parasitics/parasitics
 
-check-clocks: $(OUT)/final.odb
-	signoff run signoff/$(DESIGN).toml --only parasitics --out $(BUILD)/signoff/final_parasitics
+check-clocks: $(OUT)/$(LAYOUT).odb
+	signoff run signoff/$(DESIGN).toml --only parasitics -D layout=$(LAYOUT) --out $(BUILD)/signoff/$(LAYOUT)_parasitics
 	@status=0; for mode in func shift bist; do for corner in slow fast; do \
 	  log=$(OUT)/check_clocks_$${mode}_$${corner}.log; \
 	  spef=$(FINAL_SPEF)/$$(case $$corner in slow) echo slow_1p08V_125C;; fast) echo fast_1p32V_m40C;; esac).spef; \
@@ -264,7 +294,7 @@ check-clocks: $(OUT)/final.odb
 	done; done; exit $$status
 
 # topmetal2 spacing as the kit's TM2.bR, on the final gds and on a case that must fail
-check-tm2: $(OUT)/final.gds
+check-tm2: $(OUT)/$(LAYOUT).gds
 	klayout -b -r flow/check_tm2_spacing.py -rd input_file=$< | tee $(OUT)/check_tm2.log
 
 test-check-tm2:
@@ -279,8 +309,8 @@ include flow/check_top_layer.mk
 # ir maps of the grid, fed at the supply pads, at both heavy workloads with the
 # activity of their bench runs on the database's own netlist; the limit of the
 # limits file holds at the workload of higher power
-VIRUS_DB ?= $(OUT)/final.odb
-VIRUS_SPEF ?= $(OUT)/final.spef
+VIRUS_DB ?= $(OUT)/$(LAYOUT).odb
+VIRUS_SPEF ?= $(OUT)/$(LAYOUT).spef
 VIRUS_WORKLOADS = virus virus_data
 IR_DIR = $(BUILD)/ir
 POWER_DIR = $(abspath $(BUILD))/power/$(basename $(notdir $(VIRUS_DB)))
@@ -321,7 +351,7 @@ check-floorplan: $(OUT)/placed.odb
 
 # the final layout's limits, fill cells left out of the utilization, and the
 # crowded channel that they must reject
-check-floorplan-final: $(OUT)/final.odb
+check-floorplan-final: $(OUT)/$(LAYOUT).odb
 	TCF_STAGE=final TCF_PLACED=$< TCF_SETTINGS="$(PLAN)" $(CHECK_FLOORPLAN) 2>&1 | tee $(OUT)/check_floorplan_final.log
 	@if TCF_STAGE=final TCF_CASE=tests/cases/floorplan_final_crowded.tcl TCF_PLACED=$< TCF_SETTINGS="$(PLAN)" \
 	  $(CHECK_FLOORPLAN) > $(OUT)/floorplan_final_crowded.log 2>&1; then \
@@ -344,24 +374,30 @@ test-check-floorplan: $(OUT)/placed.odb
 early: $(OUT)/placed.odb
 	signoff run signoff/$(DESIGN).toml --early $< --out $(BUILD)/signoff/early
 
-# the whole sign-off on the final layout, then the project's own checks; a
-# miss of either stands in signoff/pending with its figure
+# the whole sign-off of the base's final layout and of the antenna ECO's,
+# each with its own configuration, then the project's own checks on the
+# ECO's layout; a miss of any stands in signoff/pending with its figure
 SIGNOFF_OUT = $(BUILD)/signoff/$(DESIGN)
+SIGNOFF_ECO_OUT = $(BUILD)/signoff/$(DESIGN)_eco
 OWN_CHECKS = scan-final check-clocks check-tm2 test-check-tm2 check-floorplan-final ir-map test-ir-map \
   check-top-layer test-check-top-layer
 
-.PHONY: signoff signoff-run scan-final handoff check-floorplan-final
-signoff: final
+.PHONY: signoff signoff-run signoff-eco scan-final handoff check-floorplan-final
+signoff: final antenna-eco
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory signoff-run > /dev/null & base=$$!; \
+	$(MAKE) --no-print-directory signoff-eco > /dev/null & eco=$$!; \
+	wait $$base || status=1; wait $$eco || status=1; \
+	cat $(SIGNOFF_OUT).log $(SIGNOFF_ECO_OUT).log; \
 	passed=0; failed=0; \
 	for step in $(OWN_CHECKS); do \
 	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  if $(MAKE) --no-print-directory $$step LAYOUT=antenna; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "FAILED step $$step"; fi; \
 	done; \
-	echo "own checks: $$passed passed, $$failed failed"; \
+	echo "own checks on the antenna ECO's layout: $$passed passed, $$failed failed"; \
 	tail -1 $(SIGNOFF_OUT)/signoff.log; \
+	tail -1 $(SIGNOFF_ECO_OUT)/signoff.log; \
 	test $$status -eq 0 -a $$failed -eq 0
 
 signoff-run: $(OUT)/final.odb $(OUT)/final.gds $(OUT)/synth.v
@@ -369,10 +405,15 @@ signoff-run: $(OUT)/final.odb $(OUT)/final.gds $(OUT)/synth.v
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log; \
 	  status=$$?; cp $(SIGNOFF_OUT).log $(SIGNOFF_OUT)/signoff.log; exit $$status
 
+signoff-eco: $(OUT)/final.odb $(OUT)/antenna.odb $(OUT)/antenna.gds $(OUT)/synth.v
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_ECO_OUT) 2>&1 | tee $(SIGNOFF_ECO_OUT).log; \
+	  status=$$?; cp $(SIGNOFF_ECO_OUT).log $(SIGNOFF_ECO_OUT)/signoff.log; exit $$status
+
 # scan shift, capture and four-state simulations of the final netlist
-scan-final: $(OUT)/final.odb
+scan-final: $(OUT)/$(LAYOUT).odb
 	$(MAKE) --no-print-directory -C tests/scan BUILD=$(abspath $(BUILD)) DB=$(abspath $<) \
-	  OUT=$(abspath $(BUILD))/scan/final all
+	  OUT=$(abspath $(BUILD))/scan/$(LAYOUT) all
 
 include flow/handoff.mk
 

@@ -1,7 +1,7 @@
 # the kit's antenna deck made stricter, so that a driver which only a higher
 # metal joins counts no diode: the kit's own deck passes most nets across a
 # bank's edge on that ground, and sign-off does not see them
-ANTENNA_GDS ?= $(OUT)/final.gds
+ANTENNA_GDS ?= $(OUT)/$(LAYOUT).gds
 ANTENNA_DIR = $(BUILD)/antenna
 KIT_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 

@@ -1,5 +1,5 @@
 # logic band figures of a routed database, one corner per session
-BAND_ODB ?= $(OUT)/final.odb
+BAND_ODB ?= $(OUT)/$(LAYOUT).odb
 BAND_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 BAND_IR_DIR ?= $(SIGNOFF_OUT)/ir
 BAND_TILE ?= 50

@@ -1,7 +1,7 @@
 # signal wires and vias above Metal5 on the final database, and the cases that
 # the check must reject. A database given on the command line has no rule of
 # its own, so no stage of the flow is built for it.
-TOP_LAYER_ODB ?= $(OUT)/final.odb
+TOP_LAYER_ODB ?= $(OUT)/$(LAYOUT).odb
 CHECK_TOP_LAYER = TCF_DB=$(TOP_LAYER_ODB) $(OPENROAD) flow/check_top_layer.tcl
 
 # the stamps of the stages leave this setting out, like the other report settings

@@ -4,8 +4,8 @@
 
 HANDOFF = $(BUILD)/handoff
 HANDOFF_WORK = $(BUILD)/handoff_work
-HANDOFF_ODB ?= $(OUT)/final.odb
-HANDOFF_GDS ?= $(OUT)/final.gds
+HANDOFF_ODB ?= $(OUT)/$(LAYOUT).odb
+HANDOFF_GDS ?= $(OUT)/$(LAYOUT).gds
 
 # a layout given on make's command line is taken as it stands, so that a
 # frozen one is handed off without the flow's stages being rebuilt

@@ -2,7 +2,7 @@
 # The database and the sign-off's outputs for it are inputs only, so no flow
 # stage is built for them.
 INTEGRATION = $(BUILD)/integration
-FIGURES_ODB ?= $(OUT)/final.odb
+FIGURES_ODB ?= $(OUT)/$(LAYOUT).odb
 FIGURES_SIGNOFF ?= $(SIGNOFF_OUT)
 FIGURES_SPEF_DIR ?= $(FIGURES_SIGNOFF)/parasitics
 FIGURES_CHAINS ?= $(OUT)/scan_chains.txt
