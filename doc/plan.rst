@@ -458,6 +458,59 @@ pulses with half the channels offset by one instant and a glitch period of
 word. The grid is signed off at the higher power of the two. The chip is
 flat, so the whole limit belongs to this one level.
 
+The pad cells draw from both supplies. In the kit's pad-cell Liberty every
+leakage and internal power group names its supply in ``related_pg_pin``, and
+every pin names its own in ``related_power_pin``. STA gives one power per
+instance, which takes in the groups of both supplies, so the power that it
+gives a pad is mostly that of the I/O supply. The output stages, which drive
+the record bus's 10 pF and the other outputs at 3.3 V, draw from IOVDD and
+IOVSS. The core rails carry only the core side of each pad, which is the
+groups related to ``vdd`` and the switching of each input pad's ``p2c`` into
+the core. The table gives the lines of the typical view that settle each
+part. None of the kit's pad-cell views has a ``power_down_function``.
+
+.. list-table:: Supply of each part of the pad power
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Part
+     - Supply
+     - Liberty, typical view
+   * - Output stage switching its load
+     - IOVDD, IOVSS
+     - ``pin (pad)`` of the output cells has ``related_power_pin : iovdd``,
+       ``related_ground_pin : iovss`` and ``output_voltage : "pad"``, and
+       the library has ``voltage_map (iovdd, 3.3)``.
+   * - Output stage, internal
+     - IOVDD
+     - The group of ``pin (pad)`` with ``related_pg_pin : iovdd`` gives 9.0
+       to 10.1 pJ for a rising and 26 to 54 pJ for a falling output
+       (``sg13g2_IOPadOut30mA``).
+   * - Core side of an output pad
+     - VDD
+     - The group of the same pin with ``related_pg_pin : vdd`` gives at most
+       0.126 pJ a transition, and 0.178 pJ in
+       ``sg13g2_IOPadTriOut16mA``.
+   * - Input pad driving the core
+     - VDD
+     - ``pin (p2c)`` has ``related_power_pin : vdd``,
+       ``related_ground_pin : vss`` and ``output_voltage : "core"``. Its
+       group with ``related_pg_pin : vdd`` gives at most 0.054 pJ. The group
+       with ``related_pg_pin : iovdd`` gives equal and opposite energies for
+       rise and fall, under 1e-6 pJ.
+   * - Leakage
+     - both
+     - One ``leakage_power`` group for each supply and state, with its
+       ``related_pg_pin``. On ``vdd`` it is at most 0.61 nW in the output
+       cells, 1.76 nW in ``sg13g2_IOPadTriOut16mA`` and 0.31 nW in
+       ``sg13g2_IOPadIn``.
+
+``make ir-map`` gives each pad its core-rail share at the pad's own ``vdd``
+and ``vss`` pins, which form the rails of the pad ring, and holds the pad
+ring to the same limit as the core. The share takes the largest entry of
+each ``vdd`` table, so it is an upper bound. The I/O share never enters VDD
+or VSS and is left out of the map.
+
 IR maps
 ~~~~~~~
 
@@ -526,6 +579,64 @@ is stricter than the specification at that power. It reaches 0.247% on VDD
 and 0.229% on VSS in run r06 b, with 1.09 and 1.04 mV at the bank pins, and
 0.256% and 0.298% in run r13 b, with 1.20 and 1.15 mV at the bank pins
 (estimates).
+
+The table below gives the drop of the core and of the pad ring on release
+1.1's layout (run r17 a), from ``make ir-map`` on that run's final database
+and SPEF. Its last column comes from the map of release 1.1 on the same
+database, which gave the solver each pad's whole power at the pad's
+core-rail pins. The south edge of the pad ring then carried the record bus's
+drive current to the supply pads on the east and west edges, and the
+solver's own report read 1.63% on VSS at the record pads against the map's
+0.259% over the cells' and banks' pins. Given only the core-rail share, the
+pad ring stays within 0.2 mV and the solver's worst node lies in the core.
+The solver's report of total power reads the core's power less the pads'
+power, because the solver adds a power given for an instance to the one that
+it takes from STA but reports the given power alone.
+
+.. list-table:: Core and pad ring at both heavy workloads, run r17 a
+   :header-rows: 1
+   :widths: 14 8 12 12 12 14 14 14
+
+   * - Workload
+     - Rail
+     - Core and banks
+     - Pads, whole
+     - Pads, core rails
+     - Worst drop, core
+     - Worst drop, pad ring
+     - Solver, whole pad power
+   * - ``virus``
+     - VDD
+     - 26.87 mW
+     - 35.2 mW
+     - 0.098 mW
+     - 4.76 mV (0.397%)
+     - 0.02 mV (0.002%)
+     - 11.4 mV (0.95%)
+   * - ``virus``
+     - VSS
+     - 26.87 mW
+     - 35.2 mW
+     - 0.098 mW
+     - 2.74 mV (0.228%)
+     - 0.02 mV (0.002%)
+     - 12.9 mV (1.08%)
+   * - ``virus_data``
+     - VDD
+     - 38.06 mW
+     - 60.3 mW
+     - 0.480 mW
+     - 5.01 mV (0.417%)
+     - 0.18 mV (0.015%)
+     - 17.2 mV (1.43%)
+   * - ``virus_data``
+     - VSS
+     - 38.06 mW
+     - 60.3 mW
+     - 0.480 mW
+     - 3.11 mV (0.259%)
+     - 0.20 mV (0.016%)
+     - 19.6 mV (1.63%)
 
 .. figure:: ../runs/r06_ir_virus_VDD.png
    :width: 100%

@@ -61,6 +61,56 @@ foreach {rail master} {VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss} {
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 
+# core-rail groups of the pads' liberty, in pW and pJ
+# A pad cell draws from vdd, vss, iovdd and iovss. Only the groups whose
+# related_pg_pin is vdd come from the core rails, and the largest entry of each
+# is kept, so the share given to the pads is an upper bound.
+set io_liberty $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+set core_leakage {}
+set core_energy {}
+set outputs {}
+set groups {}
+set handle [open $io_liberty]
+while { [gets $handle line] >= 0 } {
+  if { [regexp {^\s*(\w+)\s*\(\s*"?(\w*)"?\s*\)\s*\{} $line -> kind name] } {
+    lappend groups [list $kind $name]
+    if { $kind in {leakage_power internal_power} } {
+      set related_pg_pin ""
+      set largest 0.0
+    } elseif { $kind == "pin" } {
+      set direction ""
+    }
+  } elseif { [regexp {^\s*\}} $line] } {
+    set cell [lindex [lsearch -index 0 -inline $groups cell] 1]
+    set pin [lindex [lsearch -index 0 -inline $groups pin] 1]
+    set kind [lindex $groups end 0]
+    set groups [lrange $groups 0 end-1]
+    if { $kind == "leakage_power" && $related_pg_pin == "vdd" } {
+      set known [expr { [dict exists $core_leakage $cell] ? [dict get $core_leakage $cell] : 0.0 }]
+      dict set core_leakage $cell [expr { max($largest, $known) }]
+    } elseif { $kind == "internal_power" && $related_pg_pin == "vdd" } {
+      set known [expr { [dict exists $core_energy $cell $pin] ? [dict get $core_energy $cell $pin] : 0.0 }]
+      dict set core_energy $cell $pin [expr { max($largest, $known) }]
+    }
+  } elseif { [regexp {^\s*(related_pg_pin|direction)\s*:\s*"?(\w+)} $line -> key value] } {
+    set $key $value
+  } elseif { [regexp {^\s*related_power_pin\s*:\s*(\w+)} $line -> pg_pin] } {
+    if { $direction in {output inout} } {
+      dict lappend outputs [lindex [lsearch -index 0 -inline $groups cell] 1] $pg_pin
+    }
+  } elseif { [regexp {^\s*value\s*:\s*([-+.\deE]+)} $line -> number] } {
+    set largest [expr { max($largest, $number) }]
+  } elseif { [regexp {^\s*"([-+.\deE, ]+)"} $line -> row] } {
+    foreach number [split $row ,] {
+      set largest [expr { max($largest, $number) }]
+    }
+  }
+}
+close $handle
+if { [llength $groups] != 0 || [dict size $core_leakage] == 0 } {
+  error "[file tail $io_liberty] was not read to its end: [llength $groups] groups open"
+}
+
 # pictures: the core and its ring, title above
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -97,16 +147,52 @@ foreach activity $::env(TCF_ACTIVITY) {
   # power of the core and banks, pads apart
   set power 0.0
   set pads 0.0
+  set pads_core 0.0
   foreach inst [get_cells *] {
-    set inst_power [lindex [sta::instance_power $inst $scene] 3]
-    if { [[[sta::sta_to_db_inst $inst] getMaster] isPad] } {
-      set pads [expr { $pads + $inst_power }]
-    } else {
+    lassign [sta::instance_power $inst $scene] internal switching leakage inst_power
+    if { ![[[sta::sta_to_db_inst $inst] getMaster] isPad] } {
       set power [expr { $power + $inst_power }]
+      continue
     }
+    set pads [expr { $pads + $inst_power }]
+
+    # core-rail share of the pad
+    # A pad's outputs switch on the supply of their related_power_pin, so the
+    # output stages driving the board from iovdd are left out and p2c, driving
+    # the core from vdd, is counted.
+    set cell [get_property $inst ref_name]
+    if { ![dict exists $core_leakage $cell] } {
+      if { $inst_power > 0.0 } {
+        error "$cell draws [expr { $inst_power * 1e3 }] mW, but [file tail $io_liberty] gives it no vdd group"
+      }
+      continue
+    }
+    set share [expr { 1e-12 * [dict get $core_leakage $cell] }]
+    foreach pin [get_pins -of_objects $inst] {
+      set name [get_property $pin lib_pin_name]
+      if { [dict exists $core_energy $cell $name] } {
+        set density [lindex [get_property $pin activity] 0]
+        set share [expr { $share + 1e-12 * [dict get $core_energy $cell $name] * $density }]
+      }
+    }
+    set supplies [expr { [dict exists $outputs $cell] ? [lsort -unique [dict get $outputs $cell]] : {} }]
+    if { $supplies == "vdd" } {
+      set share [expr { $share + $switching }]
+    } elseif { [llength $supplies] > 1 } {
+      error "$cell has outputs on $supplies, whose switching power cannot be told apart"
+    }
+
+    # psm adds the power given here to the power that it takes from sta, so
+    # each pad is given its share less its sta power. Its report's total power
+    # counts the given power alone and reads low by the pads' sta power.
+    set_pdnsim_inst_power -inst [get_full_name $inst] -power [expr { $share - $inst_power }]
+    set pads_core [expr { $pads_core + $share }]
   }
   set power_mw [expr { $power * 1e3 }]
+  set pads_core_mw [expr { $pads_core * 1e3 }]
   puts [format "%s: %.1f mW in the core and banks, %.1f mW in the pads" $workload $power_mw [expr { $pads * 1e3 }]]
+  puts [format "%s: %.3f mW of the pads on the core rails, %.3f mW to the solver" $workload $pads_core_mw \
+    [expr { $power_mw + $pads_core_mw }]]
 
   # each rail solved, then drawn in the viewer
   set script [open $out/${workload}_pictures.tcl w]
@@ -120,14 +206,14 @@ foreach activity $::env(TCF_ACTIVITY) {
     set csv $out/${workload}_$rail.csv
     analyze_power_grid -net $rail -voltage_file $csv
 
-    # the worst drop is taken over the cells' and banks' supply pins alone. The
-    # solver gives each pad's own current to nodes of that pad, which stand
-    # apart from the core grid, so their drop is the pad's and not the grid's.
-    # The pads are not zeroed with psm::set_inst_power, because in this
-    # openroad it adds to the power taken from sta instead of replacing it.
+    # worst drop of the core, and of the pad ring apart
+    # Nodes on any other terminal than the cells' and banks' supply pins belong
+    # to the pad ring (pad cells, fillers, corners and bond pads). They carry
+    # the pads' core-rail share and are held to the same limit.
     set worst -1.0
     set worst_all 0.0
     set bank_worst -1.0
+    set pad_worst -1.0
     set handle [open $csv]
     gets $handle
     while { [gets $handle line] >= 0 } {
@@ -135,6 +221,10 @@ foreach activity $::env(TCF_ACTIVITY) {
       set drop [expr { $rail == "VDD" ? $supply - $voltage : $voltage }]
       set worst_all [expr { max($worst_all, $drop) }]
       if { $terminal ni {VDD VSS VDD! VDDARRAY! VSS!} } {
+        if { $drop > $pad_worst } {
+          set pad_worst $drop
+          set pad_at $inst
+        }
         continue
       }
       if { $drop > $worst } {
@@ -146,17 +236,20 @@ foreach activity $::env(TCF_ACTIVITY) {
       }
     }
     close $handle
-    if { $worst < 0.0 || $bank_worst < 0.0 } {
-      error "$csv holds no cell or bank supply pin of $rail"
+    if { $worst < 0.0 || $bank_worst < 0.0 || $pad_worst < 0.0 } {
+      error "$csv lacks the cells', the banks' or the pads' supply pins of $rail"
     }
     set drop_pct [expr { 100.0 * $worst / $supply }]
+    set pad_pct [expr { 100.0 * $pad_worst / $supply }]
     lappend results [list $workload $rail $power_mw [expr { $worst * 1e3 }] $drop_pct \
-      [expr { $bank_worst * 1e3 }] {*}$worst_at $annotated_pct]
+      [expr { $bank_worst * 1e3 }] {*}$worst_at $annotated_pct $pads_core_mw [expr { $pad_worst * 1e3 }] \
+      $pad_pct $pad_at]
 
     # the colour range is given in percent of the map's own range, which
     # reaches the pad nodes
     set title [format "%s %s on %s: %.1f mW in the core and banks, worst drop %.2f mV (%.2f %% of %.1f V)" \
       $workload $rail [file tail $::env(TCF_DB)] $power_mw [expr { $worst * 1e3 }] $drop_pct $supply]
+    append title [format ", pads %.2f mV" [expr { $pad_worst * 1e3 }]]
     puts $script "gui::clear_labels"
     puts $script [list gui::add_label $title_x $title_y $title]
     puts $script "gui::set_heatmap IRDrop Net $rail"
@@ -171,14 +264,17 @@ foreach activity $::env(TCF_ACTIVITY) {
 
 # summary, and the limit at the workload of higher power
 set lines [list "database [file tail $::env(TCF_DB)], parasitics $parasitics, limit $limit_pct % at the higher power"]
-lappend lines [format "%-12s %-4s %9s %8s %8s %13s %7s %7s %13s  %s" workload rail power_mw drop_mv drop_pct \
-  bank_drop_mv x_um y_um annotated_pct worst_instance]
+lappend lines [format "%-12s %-4s %9s %8s %8s %13s %7s %7s %13s  %-20s %12s %12s %12s  %s" workload rail \
+  power_mw drop_mv drop_pct bank_drop_mv x_um y_um annotated_pct worst_instance pad_power_mw pad_drop_mv \
+  pad_drop_pct worst_pad]
 set highest {}
 set highest_power -1.0
 foreach result $results {
-  lassign $result workload rail power_mw drop_mv drop_pct bank_mv inst x y annotated_pct
-  lappend lines [format "%-12s %-4s %9.2f %8.2f %8.3f %13.2f %7.1f %7.1f %13.1f  %s" $workload $rail $power_mw \
-    $drop_mv $drop_pct $bank_mv $x $y $annotated_pct $inst]
+  lassign $result workload rail power_mw drop_mv drop_pct bank_mv inst x y annotated_pct pads_core_mw pad_mv \
+    pad_pct pad_at
+  lappend lines [format "%-12s %-4s %9.2f %8.2f %8.3f %13.2f %7.1f %7.1f %13.1f  %-20s %12.3f %12.2f %12.3f  %s" \
+    $workload $rail $power_mw $drop_mv $drop_pct $bank_mv $x $y $annotated_pct $inst $pads_core_mw $pad_mv \
+    $pad_pct $pad_at]
   if { $power_mw > $highest_power } {
     set highest $workload
     set highest_power $power_mw
@@ -187,10 +283,16 @@ foreach result $results {
 
 set misses 0
 foreach result $results {
-  lassign $result workload rail power_mw drop_mv drop_pct
+  lassign $result workload rail power_mw drop_mv drop_pct bank_mv inst x y annotated_pct pads_core_mw pad_mv \
+    pad_pct
   if { $workload == $highest && $drop_pct > $limit_pct } {
     lappend lines [format "MISS %s %s: %.2f mV is %.3f %% of %.1f V, over %.2f %%" $workload $rail $drop_mv \
       $drop_pct $supply $limit_pct]
+    incr misses
+  }
+  if { $workload == $highest && $pad_pct > $limit_pct } {
+    lappend lines [format "MISS %s %s at the pads: %.2f mV is %.3f %% of %.1f V, over %.2f %%" $workload $rail \
+      $pad_mv $pad_pct $supply $limit_pct]
     incr misses
   }
 }
