@@ -376,7 +376,9 @@ early: $(OUT)/placed.odb
 
 # the whole sign-off of the base's final layout and of the antenna ECO's,
 # each with its own configuration, then the project's own checks on the
-# ECO's layout; a miss of any stands in signoff/pending with its figure
+# ECO's layout; a miss of any stands in signoff/pending with its figure.
+# Both configurations name the design tcf_chip in runs/signoff.csv, so only
+# the ECO's run, the released layout's, records its figures there
 SIGNOFF_OUT = $(BUILD)/signoff/$(DESIGN)
 SIGNOFF_ECO_OUT = $(BUILD)/signoff/$(DESIGN)_eco
 OWN_CHECKS = scan-final check-clocks check-tm2 test-check-tm2 check-floorplan-final ir-map test-ir-map \
@@ -385,7 +387,7 @@ OWN_CHECKS = scan-final check-clocks check-tm2 test-check-tm2 check-floorplan-fi
 .PHONY: signoff signoff-run signoff-eco scan-final handoff check-floorplan-final
 signoff: final antenna-eco
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-run > /dev/null & base=$$!; \
+	$(MAKE) --no-print-directory signoff-run SIGNOFF_FLAGS="$(filter-out --record,$(SIGNOFF_FLAGS))" > /dev/null & base=$$!; \
 	$(MAKE) --no-print-directory signoff-eco > /dev/null & eco=$$!; \
 	wait $$base || status=1; wait $$eco || status=1; \
 	cat $(SIGNOFF_OUT).log $(SIGNOFF_ECO_OUT).log; \

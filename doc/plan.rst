@@ -389,6 +389,39 @@ layout: utilization against the 52% that set the outline at RTL freeze, and
 channel density against the 40% that the channel was sized for. The check
 on the placed design holds both (52 +/- 2% and under 40%).
 
+Antenna ECO
+~~~~~~~~~~~
+
+The released layout is the base's final database with one ECO on it
+(``make antenna-eco``, eco/antenna.tcl), built as a flow variant of its own
+after ``make final``. The RTL, constraints and flow scripts of the base
+are not changed by it, and it changes no RTL or test, so eco/ holds no
+patch. The ECO exists because OpenROAD's antenna check reads a little less
+metal than the kit's deck made stricter (``make antenna-strict``): in
+release 1.1 the input of ``fanout4004`` read 199.79 against a limit of 200
+in OpenROAD and 200.51 on the stricter deck, 0.36% more, so the flow's
+repair, which acts only on a violation, left it.
+
+Every gate pin within 5% of an antenna limit in OpenROAD's check of the
+base's final database gets an ``sg13g2_antennanp`` diode. The diode goes
+into three filler sites in a row near the pin, and only the fillers that it
+covers are removed. No cell of the base moves. The pin's net is then routed
+again. The global router's jumper pass runs on the new routes first, so a
+net that metal alone could mend would get a jump to a higher layer, but it
+reads the global routes and not the wires, and on the gates that the ECO
+mends it has found nothing. The check is repeated on the new wires, since
+a net routed again can bring another of its gates near the limit, until no
+pin is within the margin. The 5% margin leaves room for the 0.36%
+difference many times over.
+
+The ECO has its own sign-off configuration (signoff/tcf_chip_eco.toml),
+with the same limits as the base, every group, and a ``[frozen]`` table
+that holds ports, pins, pin order, outline, netlist, logic, clock trees and
+placement to the base's final database. Diodes and fillers are physical
+cells, which that table does not count. Its own targets are no marker on
+the stricter antenna deck, and setup and hold in every mode within 10 ps of
+the base's (``[[goal]]`` rows).
+
 Clock trees
 -----------
 

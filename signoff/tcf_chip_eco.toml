@@ -24,15 +24,64 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and the five chains are stitched after placement"
 
-# the ECO adds diodes (antenna_eco_N) in filler sites, removes the fillers
-# under them (FILLER_*) and fills what is left of those sites again
-# (ANTENNA_ECO_FILL_*); every other cell keeps its place
+# the ECO's diodes and the fillers that they replace are physical cells,
+# which the frozen check does not count, so nothing is excepted
 [frozen]
 start = "build/tcf_chip/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "netlist", "logic", "clock_tree", "placement"]
-except = ["antenna_eco_*", "FILLER_*", "ANTENNA_ECO_FILL_*"]
-reason = "antenna diodes go into filler sites beside the gates that the ECO mends, in place of the fillers there"
 
 # as the base's configuration
 [decks]
 extra_rules = false
+
+# the ECO's own bar: setup and hold in every mode at both corners no
+# worse than the base's by more than 10 ps. The minimums are the base's
+# figures in run r18 b less 0.010 ns, rounded down
+
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.0743
+
+[[goal]]
+figure = "setup_slack_func_fast_1p32V_m40C_ns"
+min = 2.1765
+
+[[goal]]
+figure = "setup_slack_shift_slow_1p08V_125C_ns"
+min = 16.0200
+
+[[goal]]
+figure = "setup_slack_shift_fast_1p32V_m40C_ns"
+min = 20.3659
+
+[[goal]]
+figure = "setup_slack_bist_slow_1p08V_125C_ns"
+min = 0.0743
+
+[[goal]]
+figure = "setup_slack_bist_fast_1p32V_m40C_ns"
+min = 2.1765
+
+[[goal]]
+figure = "hold_slack_func_slow_1p08V_125C_ns"
+min = 0.2158
+
+[[goal]]
+figure = "hold_slack_func_fast_1p32V_m40C_ns"
+min = 0.0530
+
+[[goal]]
+figure = "hold_slack_shift_slow_1p08V_125C_ns"
+min = 0.2158
+
+[[goal]]
+figure = "hold_slack_shift_fast_1p32V_m40C_ns"
+min = 0.0530
+
+[[goal]]
+figure = "hold_slack_bist_slow_1p08V_125C_ns"
+min = 0.2158
+
+[[goal]]
+figure = "hold_slack_bist_fast_1p32V_m40C_ns"
+min = 0.0530
