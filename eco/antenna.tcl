@@ -70,12 +70,22 @@ proc antenna_eco_pins { report margin } {
   return $pins
 }
 
-# the nets routed again, with the global router's jumpers where it finds a
-# long low wire at a gate
-proc antenna_eco_route { block nets } {
+# the nets of the given pins routed again, after a diode beside each pin.
+# The diodes join their nets inside the global router's incremental
+# session, which sees only the changes made in it: a diode connected ahead
+# of it kept its net's old guides, and the router left the net as it was
+proc antenna_eco_round { block pins diode first } {
   set_global_routing_layer_adjustment Metal2 $::env(TCF_ECO_METAL2_ADJUSTMENT)
   set_global_routing_layer_adjustment Metal3 $::env(TCF_ECO_METAL3_ADJUSTMENT)
   global_route -start_incremental
+  set fillers 0
+  set index $first
+  foreach pin [lsort [dict keys $pins]] {
+    incr fillers [antenna_eco_diode $block [antenna_eco_iterm $block $pin] $diode antenna_eco_$index]
+    incr index
+  }
+  check_placement -verbose
+  set nets [antenna_eco_nets $block $pins]
   foreach name $nets {
     set net [$block findNet $name]
     if { [$net getWire] != "NULL" } {
@@ -87,6 +97,7 @@ proc antenna_eco_route { block nets } {
   global_connect
   detailed_route -output_drc $::env(REPORTS_DIR)/antenna_eco_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/antenna_eco_maze.log -verbose 1
+  return [list $fillers $nets]
 }
 
 proc antenna_eco_nets { block pins } {
@@ -185,14 +196,10 @@ for { set round 0 } { [dict size $pins] > 0 } { incr round } {
     error "antenna eco: [dict size $pins] pins still within the margin after $round rounds"
   }
   puts "antenna eco: round $round, [dict size $pins] pins within $::env(TCF_ANTENNA_ECO_MARGIN)% of a limit"
-  foreach pin [lsort [dict keys $pins]] {
-    incr fillers [antenna_eco_diode $block [antenna_eco_iterm $block $pin] $diode antenna_eco_$diodes]
-    incr diodes
-  }
-  check_placement -verbose
-  set nets [antenna_eco_nets $block $pins]
+  lassign [antenna_eco_round $block $pins $diode $diodes] removed nets
+  incr diodes [dict size $pins]
+  incr fillers $removed
   set rerouted [lsort -unique [concat $rerouted $nets]]
-  antenna_eco_route $block $nets
   set pins [antenna_eco_pins $report $margin]
 }
 
