@@ -70,36 +70,6 @@ proc antenna_eco_pins { report margin } {
   return $pins
 }
 
-# the nets of the given pins routed again, after a diode beside each pin.
-# The diodes join their nets inside the global router's incremental
-# session, which sees only the changes made in it: a diode connected ahead
-# of it kept its net's old guides, and the router left the net as it was
-proc antenna_eco_round { block pins diode first } {
-  set_global_routing_layer_adjustment Metal2 $::env(TCF_ECO_METAL2_ADJUSTMENT)
-  set_global_routing_layer_adjustment Metal3 $::env(TCF_ECO_METAL3_ADJUSTMENT)
-  global_route -start_incremental
-  set fillers 0
-  set index $first
-  foreach pin [lsort [dict keys $pins]] {
-    incr fillers [antenna_eco_diode $block [antenna_eco_iterm $block $pin] $diode antenna_eco_$index]
-    incr index
-  }
-  check_placement -verbose
-  set nets [antenna_eco_nets $block $pins]
-  foreach name $nets {
-    set net [$block findNet $name]
-    if { [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_antenna_eco.rpt
-  repair_antennas -jumper_only -ratio_margin $::env(TCF_ANTENNA_ECO_MARGIN) -iterations 1
-  global_connect
-  detailed_route -output_drc $::env(REPORTS_DIR)/antenna_eco_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/antenna_eco_maze.log -verbose 1
-  return [list $fillers $nets]
-}
-
 proc antenna_eco_nets { block pins } {
   set nets {}
   foreach pin [dict keys $pins] {
@@ -108,105 +78,85 @@ proc antenna_eco_nets { block pins } {
   return [lsort -unique $nets]
 }
 
-# three filler sites in a row, the nearest to the pin: the fillers of each
-# row near it are joined into runs, and the diode goes where a run is wide
-# enough, as close to the pin's x as the run allows
-proc antenna_eco_site { block pin diode } {
-  set box [$pin getBBox]
-  set px [expr { ([$box xMin] + [$box xMax]) / 2 }]
-  set py [expr { ([$box yMin] + [$box yMax]) / 2 }]
-  set width [$diode getWidth]
-  set reach 40000
-  set rows [dict create]
+# the nets of the given pins routed again, after a diode beside each pin.
+# Every cell of the base is locked while the legalizer puts the diodes in
+# the free sites nearest their pins, and the fillers are placed again after
+# the route, so that only those under a diode go. The diodes join their nets
+# inside the global router's incremental session. With the router's jumper
+# pass (repair_antennas -jumper_only) in each round and the fillers kept in
+# place, rounds 1 to 3 of run r18 b left their nets on their old wires (the
+# same six pins read the same ratios each time); this is the sequence of
+# run r17 c, whose three rounds in one session each routed their nets again
+proc antenna_eco_round { block pins diode first } {
+  remove_fillers
+  set_global_routing_layer_adjustment Metal2 $::env(TCF_ECO_METAL2_ADJUSTMENT)
+  set_global_routing_layer_adjustment Metal3 $::env(TCF_ECO_METAL3_ADJUSTMENT)
+  global_route -start_incremental
+  set locked {}
   foreach inst [$block getInsts] {
-    if { [lsearch -exact $::env(FILL_CELLS) [[$inst getMaster] getName]] < 0 } {
-      continue
-    }
-    set fill [$inst getBBox]
-    if { abs([$fill xMin] - $px) > $reach || abs([$fill yMin] - $py) > $reach } {
-      continue
-    }
-    dict lappend rows [$fill yMin] [list [$fill xMin] [$fill xMax] $inst]
-  }
-  set best ""
-  dict for {y fills} $rows {
-    set runs {}
-    foreach fill [lsort -integer -index 0 $fills] {
-      lassign $fill x0 x1 inst
-      if { [llength $runs] > 0 && [lindex $runs end 1] == $x0 } {
-        lset runs end 1 $x1
-        lset runs end 2 [concat [lindex $runs end 2] [list $inst]]
-      } else {
-        lappend runs [list $x0 $x1 [list $inst]]
-      }
-    }
-    foreach run $runs {
-      lassign $run x0 x1 insts
-      if { $x1 - $x0 < $width } {
-        continue
-      }
-      set site [[[lindex $insts 0] getMaster] getWidth]
-      set x [expr { min(max($px - $width / 2, $x0), $x1 - $width) }]
-      set x [expr { $x0 + ($x - $x0) / $site * $site }]
-      set row_height [[[lindex $insts 0] getMaster] getHeight]
-      set distance [expr { abs($x + $width / 2 - $px) + abs($y + $row_height / 2 - $py) }]
-      if { $best == "" || $distance < [lindex $best 0] } {
-        set best [list $distance $x $y $insts]
-      }
+    if { [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-  if { $best == "" } {
-    error "antenna eco: no filler run of [expr { $width / 1000.0 }] um within [expr { $reach / 1000.0 }] um of [[$pin getInst] getName]/[[$pin getMTerm] getName]"
+  set index $first
+  foreach pin [lsort [dict keys $pins]] {
+    set iterm [antenna_eco_iterm $block $pin]
+    set box [$iterm getBBox]
+    set inst [odb::dbInst_create $block $diode antenna_eco_$index]
+    $inst setLocation [expr { ([$box xMin] + [$box xMax] - [$diode getWidth]) / 2 }] \
+      [expr { ([$box yMin] + [$box yMax] - [$diode getHeight]) / 2 }]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect [$iterm getNet]
+    incr index
   }
-  return [lrange $best 1 end]
-}
-
-# a diode in the fillers' place; the fillers it overlaps are removed
-proc antenna_eco_diode { block pin diode name } {
-  lassign [antenna_eco_site $block $pin $diode] x y fills
-  set x1 [expr { $x + [$diode getWidth] }]
-  set removed {}
-  set orient ""
-  foreach fill $fills {
-    set box [$fill getBBox]
-    if { [$box xMax] > $x && [$box xMin] < $x1 } {
-      set orient [$fill getOrient]
-      lappend removed [$fill getName]
-      odb::dbInst_destroy $fill
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  for { set index $first } { [$block findInst antenna_eco_$index] != "NULL" } { incr index } {
+    set inst [$block findInst antenna_eco_$index]
+    set box [$inst getBBox]
+    puts "antenna eco: diode antenna_eco_$index at ([expr { [$box xMin] / 1000.0 }], [expr { [$box yMin] / 1000.0 }]) um on [[[$inst findITerm A] getNet] getName]"
+  }
+  set nets [antenna_eco_nets $block $pins]
+  foreach name $nets {
+    set net [$block findNet $name]
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
     }
   }
-  set inst [odb::dbInst_create $block $diode $name]
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect [$pin getNet]
-  puts "antenna eco: diode $name at ([expr { $x / 1000.0 }], [expr { $y / 1000.0 }]) um on [[$pin getNet] getName], fillers removed: [join $removed { }]"
-  return [llength $removed]
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_antenna_eco.rpt
+  global_connect
+  detailed_route -output_drc $::env(REPORTS_DIR)/antenna_eco_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/antenna_eco_maze.log -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  return $nets
 }
 
 # each round puts a diode beside every pin within the margin and routes
-# its net again. The global router's jumper pass runs on those nets first,
-# so that a net which metal alone can mend gets a jump to a higher layer
+# its net again, until no pin is left
+set fillers [llength [lsearch -all -regexp [lmap inst [$block getInsts] { [$inst getMaster] getName }] {^sg13g2_fill_}]]
 set pins [antenna_eco_pins $report $margin]
 set diodes 0
-set fillers 0
 set rerouted {}
 for { set round 0 } { [dict size $pins] > 0 } { incr round } {
   if { $round == $::env(TCF_ANTENNA_ECO_ROUNDS) } {
     error "antenna eco: [dict size $pins] pins still within the margin after $round rounds"
   }
   puts "antenna eco: round $round, [dict size $pins] pins within $::env(TCF_ANTENNA_ECO_MARGIN)% of a limit"
-  lassign [antenna_eco_round $block $pins $diode $diodes] removed nets
+  set nets [antenna_eco_round $block $pins $diode $diodes]
   incr diodes [dict size $pins]
-  incr fillers $removed
   set rerouted [lsort -unique [concat $rerouted $nets]]
   set pins [antenna_eco_pins $report $margin]
 }
-
-filler_placement -prefix ANTENNA_ECO_FILL_ $::env(FILL_CELLS)
-check_placement
-global_connect
-puts "antenna eco: $diodes diodes in place of $fillers fillers, [llength $rerouted] nets routed again"
+set fillers [expr { $fillers - [llength [lsearch -all -regexp [lmap inst [$block getInsts] { [$inst getMaster] getName }] {^sg13g2_fill_}]] }]
+puts "antenna eco: $diodes diodes, $fillers fewer fillers, [llength $rerouted] nets routed again"
 if { [check_antennas] > 0 } {
   error "antenna eco: check_antennas finds violations"
 }
