@@ -3,7 +3,7 @@
 # stage is built for them.
 INTEGRATION = $(BUILD)/integration
 FIGURES_ODB ?= $(OUT)/$(LAYOUT).odb
-FIGURES_SIGNOFF ?= $(SIGNOFF_OUT)
+FIGURES_SIGNOFF ?= $(if $(filter antenna,$(LAYOUT)),$(SIGNOFF_ECO_OUT),$(SIGNOFF_OUT))
 FIGURES_SPEF_DIR ?= $(FIGURES_SIGNOFF)/parasitics
 FIGURES_CHAINS ?= $(OUT)/scan_chains.txt
 FIGURES_IR_MAP ?= $(IR_DIR)/summary.txt

@@ -84,7 +84,8 @@ The test command is `make ci`. It runs the unit benches, the sign-off's lock, de
 | `make unit` | unit benches of every unit in Icarus |
 | `make function` | signoff lock, design, bench, mutants, coverage |
 | `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `eco`, `eco-timing`, `gds`, `final` | the flow's stages, each redone when the content of its inputs changes; `eco` reads the sign-off's own parasitics of the routed database, and each pass of `eco-timing` those of the database before it (`signoff run --only parasitics -D layout=...`) |
-| `make signoff` | from a clean checkout to GDS, then `signoff run signoff/tcf_chip.toml` with every group, then the project's own checks |
+| `make antenna-eco` | the antenna ECO on the base's final database (eco/antenna.tcl, a flow variant of its own), into build/tcf_chip/antenna.odb, antenna.gds and antenna.spef |
+| `make signoff` | from a clean checkout to GDS and the antenna ECO, then `signoff run` with every group on the base (signoff/tcf_chip.toml) and on the ECO (signoff/tcf_chip_eco.toml), side by side, then the project's own checks on the ECO's layout |
 | `make timing` | worst paths of a database in every mode at both corners, one corner loaded at a time |
 | `make check-floorplan`, `check-floorplan-final` | floorplan and scan targets on the placed or final database |
 | `make check-clocks` | skew and insertion delay from the pad, per domain, mode and corner, on the sign-off's parasitics of each corner |
@@ -99,7 +100,6 @@ The test command is `make ci`. It runs the unit benches, the sign-off's lock, de
 | `make band-figures` | the logic band's figures of run record r10 from a final database |
 | `make handoff` | GDS with seal ring and fill, abstract LEF, Liberty per corner each in a session of its own, netlists with and without physical cells, the sign-off's SPEF per corner and SDC per mode |
 | `make handoff-check`, `test-handoff-check` | each hand-off view read back in a fresh session, and two bad LEF files it must reject |
-| `make antenna-margin` | trial, not a stage of `make final`: a diode beside each gate within 5% of its antenna limit on the second ECO round's database, into build/tcf_chip/antenna_margin.odb (run record r17, runs c and d) |
 | `make test-meet` | the bench's count of the rules where requests meet, seen to fail on a row left unmarked |
 | `make proofs`, `test-proofs` | the proofs of the mutants that no port shows, and a visible mutant the equivalence proof must reject; outside CI |
 | `make early` | `signoff run --early` on the placed database |
@@ -108,7 +108,9 @@ The test command is `make ci`. It runs the unit benches, the sign-off's lock, de
 
 `build/` is the work area; nothing in it is committed.
 
-runs/signoff.csv is written by `signoff run signoff/tcf_chip.toml --record` (last in run r17 a) and committed as the sign-off wrote it; its `record` check holds each later run's main figures to it. After a change that moves them, run with `--record` again and commit the file.
+The own checks, `make handoff` and `make integration-figures` read the base's final layout, or the antenna ECO's with `LAYOUT=antenna`, which `make signoff` gives them. The hand-off of a release is `make handoff LAYOUT=antenna`.
+
+runs/signoff.csv is written by `signoff run signoff/tcf_chip_eco.toml --record`, the released layout's sign-off (last in run r18 d), and committed as the sign-off wrote it; its `record` check holds each later run's main figures to it, the base's too. After a change that moves them, run with `--record` again and commit the file.
 
 ## Layout of the repository
 
@@ -122,6 +124,7 @@ runs/signoff.csv is written by `signoff run signoff/tcf_chip.toml --record` (las
 | tests/cases/ | bad inputs that the project's own checks must reject |
 | constraints/ | SDC by mode |
 | flow/ | flow settings by stage and the Tcl scripts of each stage |
+| eco/ | the antenna ECO's script and settings; no patch, since the ECO changes no RTL or test |
 | signoff/ | sign-off configuration, the locked limits and the pending list |
 | model/ | Murphi models |
 | doc/ | the plan, interface, registers, pinout, integration notes and design review |
