@@ -385,10 +385,19 @@ OWN_CHECKS = scan-final check-clocks check-tm2 test-check-tm2 check-floorplan-fi
   check-top-layer test-check-top-layer
 
 .PHONY: signoff signoff-run signoff-eco scan-final handoff check-floorplan-final
-signoff: final antenna-eco
+
+# the two runs go side by side as plain commands: two makes at once would
+# both rewrite the stages' stamps, and in run r18 d the base's run stopped
+# at its start on that
+signoff_run = signoff run signoff/$(1).toml $(3) --out $(2) > $(2).log 2>&1; status=$$?; \
+  mkdir -p $(2); cp $(2).log $(2)/signoff.log; tail -1 $(2).log; exit $$status
+
+signoff: $(OUT)/final.odb $(OUT)/final.gds $(OUT)/final.spef $(OUT)/antenna.odb $(OUT)/antenna.gds \
+  $(OUT)/antenna.spef $(OUT)/synth.v
+	@mkdir -p $(BUILD)/signoff
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-run SIGNOFF_FLAGS="$(filter-out --record,$(SIGNOFF_FLAGS))" > /dev/null & base=$$!; \
-	$(MAKE) --no-print-directory signoff-eco > /dev/null & eco=$$!; \
+	( $(call signoff_run,$(DESIGN),$(SIGNOFF_OUT),$(filter-out --record,$(SIGNOFF_FLAGS))) ) & base=$$!; \
+	( $(call signoff_run,$(DESIGN)_eco,$(SIGNOFF_ECO_OUT),$(SIGNOFF_FLAGS)) ) & eco=$$!; \
 	wait $$base || status=1; wait $$eco || status=1; \
 	cat $(SIGNOFF_OUT).log $(SIGNOFF_ECO_OUT).log; \
 	passed=0; failed=0; \
@@ -398,19 +407,17 @@ signoff: final antenna-eco
 	  else failed=$$((failed + 1)); echo "FAILED step $$step"; fi; \
 	done; \
 	echo "own checks on the antenna ECO's layout: $$passed passed, $$failed failed"; \
-	tail -1 $(SIGNOFF_OUT)/signoff.log; \
-	tail -1 $(SIGNOFF_ECO_OUT)/signoff.log; \
+	tail -1 $(SIGNOFF_OUT).log; \
+	tail -1 $(SIGNOFF_ECO_OUT).log; \
 	test $$status -eq 0 -a $$failed -eq 0
 
 signoff-run: $(OUT)/final.odb $(OUT)/final.gds $(OUT)/synth.v
 	@mkdir -p $(BUILD)/signoff
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log; \
-	  status=$$?; cp $(SIGNOFF_OUT).log $(SIGNOFF_OUT)/signoff.log; exit $$status
+	@$(call signoff_run,$(DESIGN),$(SIGNOFF_OUT),$(SIGNOFF_FLAGS))
 
 signoff-eco: $(OUT)/final.odb $(OUT)/antenna.odb $(OUT)/antenna.gds $(OUT)/synth.v
 	@mkdir -p $(BUILD)/signoff
-	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_ECO_OUT) 2>&1 | tee $(SIGNOFF_ECO_OUT).log; \
-	  status=$$?; cp $(SIGNOFF_ECO_OUT).log $(SIGNOFF_ECO_OUT)/signoff.log; exit $$status
+	@$(call signoff_run,$(DESIGN)_eco,$(SIGNOFF_ECO_OUT),$(SIGNOFF_FLAGS))
 
 # scan shift, capture and four-state simulations of the final netlist
 scan-final: $(OUT)/$(LAYOUT).odb
