@@ -8,7 +8,8 @@ record bus. The parts share one SPI bus. The behaviour at the pads is
 specified in :doc:`interface`, the registers in :doc:`registers` and the pad
 of every signal in :doc:`pinout`.
 
-The figures below are from the final layout of run r17 a, and `Figures`_
+The figures below are from the released layout of run r18 d, the antenna
+ECO on the base's final database, and `Figures`_
 says how they are made. Times are at the pins, with a 0.5 ns transition on
 every input and the board loads of the constraints. The setup and hold that
 an input needs, and the earliest and latest change of an output, include
@@ -16,7 +17,7 @@ the 5% OCV derates and the removal of common clock path pessimism, but no
 clock uncertainty, which belongs to the board as its allowance for clock
 jitter. The slacks are against the budgets of the constraints as written,
 uncertainty included, and agree with the sign-off's own port slacks of run
-r17 a.
+r18 d.
 
 Sample bus
 ----------
@@ -30,7 +31,7 @@ table gives the window that the chip needs around the ``samp_clk`` edge at
 its pin, and the part of the budget that is left. Each figure is the worst
 of the 32 bits.
 
-.. list-table:: Sample bus at the pins, run r17 a (ns)
+.. list-table:: Sample bus at the pins, run r18 d (ns)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -73,7 +74,7 @@ registers and the ``rec_clk`` pad driver hang on one leaf buffer, and the
 data lines carry a fixed delay ahead of their pads (see :doc:`plan`, section
 Record output delay).
 
-.. list-table:: Record bus at the pins into 10 pF, run r17 a (ns)
+.. list-table:: Record bus at the pins into 10 pF, run r18 d (ns)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -146,7 +147,7 @@ with 5 pF. The master raises ``spi_cs_n`` after the 32nd rising edge while
 ``spi_sclk`` is low, and keeps it high for at least one ``spi_sclk`` period
 between frames.
 
-.. list-table:: SPI timing at the pins, run r17 a (ns)
+.. list-table:: SPI timing at the pins, run r18 d (ns)
    :header-rows: 1
    :widths: 52 16 16 16
 
@@ -155,8 +156,8 @@ between frames.
      - typical
      - fast
    * - ``spi_mosi`` setup needed before a rising edge of ``spi_sclk``
-     - 3.330
-     - 2.121
+     - 3.331
+     - 2.122
      - 1.464
    * - ``spi_mosi`` hold needed after it
      - -1.782
@@ -168,16 +169,16 @@ between frames.
      - 1.037
    * - ``spi_cs_n`` fall needed after the previous rising edge
      - -0.841
-     - -0.634
-     - -0.514
+     - -0.633
+     - -0.513
    * - ``spi_miso`` change after its launching edge, earliest
      - 5.537
      - 3.124
      - 2.011
    * - ``spi_miso`` change after its launching edge, latest
-     - 6.411
+     - 6.412
      - 3.855
-     - 2.591
+     - 2.592
    * - ``spi_miso`` driven or released after ``spi_cs_n`` changes, earliest
      - 2.658
      - 1.497
@@ -190,8 +191,8 @@ between frames.
 A negative hold means that the input may change that long before the edge.
 ``spi_cs_n`` reaches the frame logic as its asynchronous reset, so its two
 rows are the recovery and removal of that reset. Against the half-period
-budgets every SPI slack is at least 17.089 ns for setup and 0.464 ns for
-hold (run r17 a). At 20 MHz the master therefore has 43.6 ns after the
+budgets every SPI slack is at least 17.088 ns for setup and 0.463 ns for
+hold (run r18 d). At 20 MHz the master therefore has 43.6 ns after the
 launching edge for the board and its own setup, and ``spi_miso`` stays valid
 for 2.0 ns after the edge at which the master samples it. The master leaves
 one ``spi_sclk`` period between raising one part's ``spi_cs_n`` and lowering
@@ -321,7 +322,7 @@ and the pad ring from IOVDD and IOVSS at 3.3 V (3.0 to 3.6 V). Core supply
 pads stand only on the north, west and east edges, and the south edge holds
 two I/O supply pairs among the bus pads.
 
-.. list-table:: Supply pads of run r17 a (edge and index as in :doc:`pinout`)
+.. list-table:: Supply pads of run r18 d (edge and index as in :doc:`pinout`)
    :header-rows: 1
    :widths: 12 10 26 52
 
@@ -347,13 +348,13 @@ two I/O supply pairs among the bus pads.
      - south 0, south 35, north 6, north 14
 
 Power is taken at the typical corner (1.2 V, 25 C, pad ring at 3.3 V) with
-the activity of two bench runs on the final netlist of run r17 a.
+the activity of two bench runs on the final netlist of run r18 d.
 ``+test=virus`` is the power-virus load: every channel toggles at every
 instant, every glitch comparator fires and the drain streams the whole
 time, but the sample words stay constant. ``+test=virus_data`` is the
 heavy-data load, in which the data path and the sample pads switch as well.
 
-.. list-table:: Power at the two heavy loads, run r17 a (mW)
+.. list-table:: Power at the two heavy loads, run r18 d (mW)
    :header-rows: 1
    :widths: 30 14 14 14 28
 
@@ -363,7 +364,7 @@ heavy-data load, in which the data path and the sample pads switch as well.
      - Total
      - Source
    * - ``+test=virus``
-     - 26.83
+     - 26.84
      - 35.22
      - 62.05
      - sign-off power run
@@ -378,14 +379,15 @@ heavy-data load, in which the data path and the sample pads switch as well.
      - 98.4
      - ``make ir-map``
 
-The sign-off row and the figures of ``make ir-map`` are those of run r17 a
-(run record Release 1.1: run r17 a). The core and banks therefore draw about
-22.4 mA from VDD at the virus load and 31.7 mA at the heavy-data load. The analysis does not split the pads'
-power between VDD and IOVDD. The banks' share (2.28 mW at the virus load)
+The sign-off row and the figures of ``make ir-map`` are those of run r18 d
+(run record Release 1.2 candidate: runs r18 a to d). The core and banks therefore draw about
+22.4 mA from VDD at the virus load and 31.7 mA at the heavy-data load. The pads' output stages draw from IOVDD, and
+``make ir-map`` counts only the pads' share on the core rails (0.48 mW at
+the heavy-data load, :doc:`plan`, section Power grid). The banks' share (2.28 mW at the virus load)
 rests on the typical view of the SRAM macro alone and is an estimate. The
 static drop of the grid at these loads, with the IR maps of the first and
 final grids, is given in :doc:`plan`, section Power grid. At the virus
-power the sign-off's solution of run r17 a drops 1.540 mV on VDD and
+power the sign-off's solution of run r18 d drops 1.540 mV on VDD and
 1.646 mV on VSS (0.128% and 0.137% of 1.2 V), against the 1.6% that applies
 there.
 
@@ -397,7 +399,7 @@ Full scan covers all 4,034 flops in five chains, each on one clock. With
 every clock runs at 50 ns and every flop takes its data on the rising edge.
 ``scan_en`` enters at east 2.
 
-.. list-table:: Scan chains of run r17 a
+.. list-table:: Scan chains of run r18 d
    :header-rows: 1
    :widths: 8 12 10 17 17 36
 
@@ -459,7 +461,7 @@ each way, with 5 pF on ``scan_out``. The scan simulations of the final
 netlist (``make scan-final``) change ``scan_in`` after the falling edge, read
 ``scan_out`` before the rising edge, and in capture lower ``scan_en`` while
 every clock is low and then give each domain one rising edge in turn. In run
-r17 a they passed shift 25 of 25, capture 16 of 16 and capture with reset
+r18 d they passed shift 25 of 25, capture 16 of 16 and capture with reset
 32 of 32.
 
 Timing views
@@ -489,7 +491,8 @@ pin:
 
 It is two SPI periods at 20 MHz, counted from the launching edge. Without it
 a view times the path within one ``spi_sclk`` period and reads -6.9 ns at the
-slow corner, against +43.1 ns on the layout (run r17 a, as in run r13 b). The view has one arc
+slow corner, against +43.1 ns on the layout (run r18 d, as in runs r13 b
+and r17 a). The view has one arc
 from ``spi_cs_n`` to ``spi_miso``, the delay at which the pad starts to drive
 the line. The release after ``spi_cs_n`` rises is not in it, and the SPI
 table above gives both edges from the layout. The bounds on ``rst_n`` and
@@ -510,8 +513,10 @@ another run on the command line, for example::
 
    make integration-figures FIGURES_ODB=DIR/final.odb FIGURES_SIGNOFF=SIGNOFF \
      FIGURES_SPEF_DIR=SIGNOFF/parasitics FIGURES_CHAINS=DIR/scan_chains.txt \
-     FIGURES_IR_MAP=IR/summary.txt FIGURES_RUN="r17 a"
+     FIGURES_IR_MAP=IR/summary.txt FIGURES_RUN="r18 d"
 
 where ``SIGNOFF`` is the output folder of a whole ``signoff run`` on that
 database and ``IR`` that of ``make ir-map``. Without them the target reads
-the final database and the sign-off output of the build area.
+the final database and the sign-off output of the build area. With
+``LAYOUT=antenna`` it reads the antenna ECO's database and sign-off output
+instead, as for the figures above.

@@ -403,16 +403,17 @@ in OpenROAD and 200.51 on the stricter deck, 0.36% more, so the flow's
 repair, which acts only on a violation, left it.
 
 Every gate pin within 5% of an antenna limit in OpenROAD's check of the
-base's final database gets an ``sg13g2_antennanp`` diode. The diode goes
-into three filler sites in a row near the pin, and only the fillers that it
-covers are removed. No cell of the base moves. The pin's net is then routed
-again. The global router's jumper pass runs on the new routes first, so a
-net that metal alone could mend would get a jump to a higher layer, but it
-reads the global routes and not the wires, and on the gates that the ECO
-mends it has found nothing. The check is repeated on the new wires, since
-a net routed again can bring another of its gates near the limit, until no
-pin is within the margin. The 5% margin leaves room for the 0.36%
-difference many times over.
+base's final database gets an ``sg13g2_antennanp`` diode. Every cell of the
+base is locked while the legalizer puts the diode in the free sites nearest
+the pin, and the fillers are placed again afterwards, so only those under a
+diode go. The pin's net is then routed again. The check is repeated on the
+new wires, since a net routed again can bring another of its gates near
+the limit, until no pin is within the margin. The 5% margin leaves room for
+the 0.36% difference many times over. A metal-only mend, with the net
+routed again and a jump to a higher layer near the gate, is not used: the
+global router's jumper pass reads the global routes and not the wires, and
+found nothing on them at these gates (run record Release 1.2 candidate,
+section Antenna ECO).
 
 The ECO has its own sign-off configuration (signoff/tcf_chip_eco.toml),
 with the same limits as the base, every group, and a ``[frozen]`` table
