@@ -232,6 +232,30 @@ the run did not produce.
      - 0
      - -
      - -
+   * - r18_release_1_2 (a, b, d)
+     - release 1.2 base: the ECO rounds order by name; clean build a beside a heavy load, b (only the ECO rounds and GDS rebuilt) and the release run d give the same final DEF and GDS; whole sign-off of the base in b and d
+     - +0.084
+     - 0
+     - +0.063
+     - 0
+     - 0 (kit's main and density decks)
+     - 485,405 final
+   * - r18_release_1_2 (b, d)
+     - antenna ECO on the base: 13 diodes, frozen 8 of 8, goals 17 of 17, stricter antenna deck clean; whole sign-off in d, open only on top_layer; extra DRC rules not run
+     - +0.089
+     - 0
+     - +0.063
+     - 0
+     - 0 (kit's main and density decks)
+     - 485,475 final
+   * - r18_release_1_2 (c)
+     - the ECO's first draft on release 1.1's database: metal-only reroute, then 8 diodes; stricter deck clean
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records of runs that built no flow stage, and so have no row above:
 r10_logic_band (figures of the r09 a layout that decide the logic band's

@@ -2,17 +2,24 @@
 
 Baluster-TCF is a 16-channel timing-capture chip for a benchtop logic analyzer, in IHP SG13G2. It samples each channel at 200 MS/s on a 100 MHz source-synchronous bus, removes each channel's calibrated skew, flags pulses narrower than the programmed sample period, and stores a 64-bit record for every 5 ns instant at which some channel changes. Records wait in a 2,048-entry buffer of eight 256x64 SRAM banks and leave on an 8-bit source-synchronous bus; an SPI port reaches the registers and starts the memory BIST. The core runs at 133 MHz. The chip is one flat level, `tcf_chip`: 79 pads, the core `tcf_core` and the eight banks.
 
-![tcf_chip, run r17 a, release 1.1](runs/r17_release_1_1.png)
+![tcf_chip, run r18 d, the antenna ECO on release 1.2's base](runs/r18_release_1_2.png)
 
-**Release 1.1** is the commit "Release 1.1: sign-off and hand-off of run r17 a". Run r17 a is a clean checkout of commit e461882 built from an empty `build/` at 8 threads in 72 min, then `make signoff SIGNOFF_FLAGS=--record`, `make handoff` and the drc group with the kit's extra rules; the release commit adds to e461882 only the run record, runs/signoff.csv, the run list of signoff/pending's top_layer row, the documents' figures and the trial target `make antenna-margin`, none read by `make final`. A second clean build of e461882 (run r17 b) gave the same final DEF (sha256 781a4c6a…) and GDS (`strmcmp`), as `make compare-build` shows. The sign-off ended `SIGNOFF OPEN tcf_chip (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record`: the only miss is the sign-off's top_layer row, which starts with 'tool:' (see below); every other group of `signoff run`, in every mode and at every corner, passes, on the kit's own Liberty views. The drc group with the kit's extra rules passed on the release GDS (every deck, no marker, 16,476 s). The project's own checks end `own checks: 12 passed, 1 failed`: `make antenna-strict`, the stricter copy of the kit's antenna deck, marks one net (`net4004`) at a ratio of 200.51 against 200, which the kit's own deck passes (see below). The design is **not signed off**.
+**Release 1.2 is not made.** Its candidate is the commit "Release 1.2 candidate: runs r18 a to d", and the run record is runs/r18_release_1_2.rst. Run r18 d is a clean checkout built from an empty `build/` at 8 threads: `make signoff SIGNOFF_FLAGS=--record` built the base and the antenna ECO and ran the sign-off on both configurations and the own checks on the ECO's layout, and `make handoff LAYOUT=antenna` wrote and read back the ECO's views. The verdicts:
 
-Release 1.1 differs from release 1.0 in this: the flow and the sign-off read the kit's current Liberty views (standard cells at revision 0.1.4, pad cells and SRAM; plan, section Libraries and corners); both ECO rounds repair against the sign-off's own parasitics and the second runs in two passes; each bank's BIST compare ends in a register beside the bank, since the compare of bank 7 missed setup by 0.206 ns on the kit's views (run r15 c); a hold endpoint that the second round's repair leaves under its margin gets a delay cell (hold +0.063 ns against +0.011 ns in the candidate r16 c); two clean builds of the release's flow give the same layout (a third, with a trial stage added, did not: see below); mutant 30 is caught and `DROPPED` is driven to saturation; the hand-off's views carry the sign-off's derates. Run record r17 gives the figures beside release 1.0's and the candidate's (run record r16).
+    SIGNOFF FAIL tcf_chip (not signed off): 27 passed; failed: record; open: routing; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF OPEN tcf_chip (not signed off): 28 passed; open: routing; not applicable: lock, rebuilt, levels, faults, record
+
+The first line is the base's configuration (signoff/tcf_chip.toml), the second the antenna ECO's (signoff/tcf_chip_eco.toml), whose layout is the one released. The ECO is open only on the sign-off's top_layer row, whose reason starts with 'tool:', and its frozen check and its own targets pass. The base fails only its record item, which holds it to the figures that the ECO's run recorded in runs/signoff.csv: the ECO's diodes add 4 excepted endpoints (see below). The project's own checks on the ECO's layout pass, 13 of 13, the stricter antenna deck among them (no marker). Run r18 d did not go as `make signoff` means it to (the base's run stopped at its start, and a pending row was removed and both configurations run again by hand); run record r18, section Release run, says what was run and how. The drc group with the kit's extra rules has not been run on the ECO's GDS (it takes over four hours), and release 1.2 is written only after it passes. The design is **not signed off**.
+
+Release 1.2's candidate changes release 1.1 in three ways. The ECO rounds order their cells and nets by name, not by their Tcl handles, whose order followed the heap: that was the cause of the builds that did not repeat (r11 a, r17 d), and three builds of the new flow, one beside a heavy load, gave the same final DEF and GDS. The flow's layout with that fix is release 1.2's base, signed off in full (runs r18 b and d). The released layout is an ECO on the base's final database (`make antenna-eco`, eco/antenna.tcl) that puts a diode at each gate within 5% of an antenna limit (13 diodes), with its own sign-off configuration (signoff/tcf_chip_eco.toml) whose frozen check holds every cell of the base in place. And `make ir-map` gives each pad only the power that it draws from the core rails (plan, sections Power grid and IR maps).
+
+**Release 1.1** is the commit "Release 1.1: sign-off and hand-off of run r17 a" (e93e5c1): run r17 a, `SIGNOFF OPEN tcf_chip (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record`, with the drc group's extra rules passed and the stricter antenna deck failing on `net4004` (200.51 against 200). It stays buildable from its commit.
 
 **Release 1.0** (commit de04d51, "Release 1.0: sign-off and hand-off of run r13 b") ended with the same verdict on the flow platform's older views; on the kit's views its database misses setup by 0.095 ns (run r14 a). It stays buildable from its commit.
 
 ## Targets and results
 
-Figures come from run r17 a (release 1.1) unless the last column names another run; runs/ holds each record.
+Figures come from the antenna ECO's layout in run r18 d (release 1.2's candidate) unless the last column names another run; runs/ holds each record.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -28,44 +35,47 @@ Figures come from run r17 a (release 1.1) unless the last column names another r
 | Die area, outline fixed at RTL freeze | 4,435.00 x 1,319.22 um (5,850,741 um2) | 5,850,741 um2 | signoff `goals` |
 | Utilization at placement | 52% | 52.9% | r13 b, floorplan check |
 | Utilization and SRAM channel density, final layout | at most 58% and 51% (plan, section Final layout) | 57.6%, 42.9% | `make check-floorplan-final` |
-| Setup, slow corner, func and bist | 0 ns | +0.050 ns (`expect_stage[1]` to `bank_mismatch[6]`) | signoff `slack` |
+| Setup, slow corner, func and bist | 0 ns | +0.089 ns (`expect_stage[1]` to `bank_mismatch[6]`; the base +0.084) | signoff `slack` |
 | Setup, shift | 0 ns | met | signoff `slack` |
-| Hold, every mode | 0 ns | +0.063 ns at the fast corner (`rec_d[3]` to the scan input of `record_rest[6]`), +0.226 ns at the slow | signoff `slack` |
-| Recovery and removal | 0 ns | met (recovery +2.651 ns at the slow corner, removal +0.121 ns at the fast) | signoff `slack` |
+| Hold, every mode | 0 ns | +0.063 ns at the fast corner (`rec_d[3]` to the scan input of `record_rest[6]`; 0.3 ps under the base's), +0.226 ns at the slow | signoff `slack` |
+| Recovery and removal | 0 ns | met (recovery +2.638 ns at the slow corner, removal +0.122 ns at the fast) | signoff `slack` |
 | Slew, load and fanout | the kit's limits | met | signoff `electrical` |
 | Clock-pin slew at the typical corner | 150 ps | met on all 4,034 pins (at most 132.7 ps) | signoff `clocks` |
-| Clock skew per domain | 0.6 ns | core_clk 0.507 ns at the slow corner (0.272 at the fast), samp_clk 0.382, spi_sclk 0.329 | `make check-clocks` |
-| Insertion delay from the pad | 3.5 ns | 2.871 ns (core_clk, slow corner) | `make check-clocks` |
+| Clock skew per domain | 0.6 ns | core_clk 0.506 ns at the slow corner (0.273 at the fast), samp_clk 0.382, spi_sclk 0.330 | `make check-clocks` |
+| Insertion delay from the pad | 3.5 ns | 2.873 ns (core_clk, slow corner) | `make check-clocks` |
 | Static IR drop per rail at the virus power | 1.6% | 0.128% VDD, 0.137% VSS | signoff `ir` |
-| Static IR drop at the higher of the two heavy workloads | 1.6% | 0.417% VDD, 0.259% VSS at 38.06 mW in the core and banks (`virus_data`) | `make ir-map` |
+| Static IR drop at the higher of the two heavy workloads | 1.6% | 0.417% VDD, 0.259% VSS at 38.06 mW in the core and banks (`virus_data`); the pad ring 0.015% and 0.016% with the pads' 0.48 mW on the core rails | `make ir-map` |
 | TopMetal2 spacing (TM2.bR) | none under 5 um | none | `make check-tm2` |
 | Signal wires above Metal5 | none | none (stands in for the sign-off's top_layer row) | `make check-top-layer` |
 | LVS | clean | 26 of 26 | signoff `lvs` |
 | DRC, the kit's main and density decks | clean | clean (935 Pad.fR markers where a bond pad meets its I/O cell, which the tool notes and does not count) | signoff `drc` |
-| DRC, the kit's extra rules | clean | clean: the drc group with every extra deck passes on run r17 a's GDS (16,476 s, no marker) | `signoff run signoff/tcf_chip_drc.toml --only drc` |
-| Antenna, the kit's deck and the stricter one | clean | the kit's deck clean; the stricter deck marks one net, `net4004` at the input of `fanout4004`, at a cumulative ratio of 200.51 against 200 (Ant.b, counted once for each layer from Metal3 to TopMetal2: 10 markers) (open) | signoff `antenna`, `make antenna-strict` |
+| DRC, the kit's extra rules | clean | not run on the ECO's GDS (open, see below); release 1.1's GDS passed every extra deck (run r17 a, 16,476 s) | `signoff run signoff/tcf_chip_drc.toml -D layout=antenna --only drc` |
+| Antenna, the kit's deck and the stricter one | clean | clean on both: the antenna ECO put 13 diodes at the gates within 5% of a limit, and the stricter deck finds no marker (runs r18 b and d); release 1.1 had 10 markers on `net4004` | signoff `antenna`, `make antenna-strict` |
 | Router's checker, opens, shorts | none | none | signoff `routing` |
 | Scan chains, shift, capture and four-state on the final netlist | pass | shift 25 of 25, capture 16 of 16, capture with reset 32 of 32, reset glitch 1,100 of 1,100, four-state 11 of 11; the broken chain, the unreset flop and the glitching reset mux are rejected | `make scan-final` |
 | Memory BIST on the final netlist | passes every bank | passes (`+test=bist` in gatesim) | signoff `gatesim` |
 | Pinout against the pad ring | every pad | 79 of 79 pads match doc/pinout.rst | `make check-pinout` |
-| Hand-off views read back | every view | every view read back (GDS, LEF, Liberty of three corners, two netlists, SPEF of three corners annotating 23,839 of 23,839 routed nets, SDC of three modes); the Liberty views' port errors are listed below | `make handoff` |
-| Rebuilt exactly | the same layout from an empty `build/` | runs r17 a and b: the same final DEF and GDS (also r16 c and d); r17 d, a build with a trial stage after the second ECO round, left their path in the first ECO round (open, cause not known) | `make compare-build` |
+| Hand-off views read back | every view | every view read back (GDS, LEF, Liberty of three corners, two netlists, SPEF of three corners annotating 23,840 of 23,840 routed nets, SDC of three modes); the Liberty views' port errors are listed below | `make handoff` |
+| Rebuilt exactly | the same layout from an empty `build/` | runs r18 a (beside a heavy load), b and d: the same final DEF and GDS; the antenna ECO of runs r18 b and d the same DEF and GDS | `make compare-build` |
+| Antenna ECO held to the base | no cell of the base moved, removed or resized; setup and hold within 10 ps of the base's in every mode | frozen 8 of 8 (0 cells added, removed, resized or moved as the check counts them, 246 nets rerouted); goals 17 of 17 | signoff `frozen`, `goals` (signoff/tcf_chip_eco.toml) |
 
 ## What is closed and what is open
 
-Closed: the specification (doc/), the reference model and the self-checking top-level testbench (tb/), the RTL of every unit of the architecture (frozen, see below), the constraints of the modes `func`, `shift` and `bist` (constraints/), the flow from synthesis through scan, clock trees, routing, two ECO rounds and the GDS with seal ring and fill, built from an empty `build/` in one `make final` and repeated exactly (r16 c and d, r17 a and b; not assured, see below), the floorplan checks on the placed and final layouts, the clock skew and insertion check, the TopMetal2 spacing check, the check of signal wires above Metal5, the stricter antenna deck, the IR maps at both heavy workloads, the scan simulations of the final netlist, the pinout check, the hand-off views (`make handoff`), the integration notes (doc/integration.rst), the proofs of two mutant survivors and the Murphi models of the FIFO reset handshake and the record buffer pipeline (model/). For run r17 a, setup, hold, recovery, removal, slew, load and clock-pin slew are met in every mode at every corner on the sign-off's own parasitics and the kit's Liberty views; mutant 30 is caught by the bench's `reset_all` run (29 of 30 mutants); `DROPPED` is driven past 0xFFFF by the `reset_io` run; the hand-off SPEF's drivers without parasitics are named by class and its read-back fails on any routed net left out.
+Closed: the specification (doc/), the reference model and the self-checking top-level testbench (tb/), the RTL of every unit of the architecture (frozen, see below), the constraints of the modes `func`, `shift` and `bist` (constraints/), the flow from synthesis through scan, clock trees, routing, two ECO rounds and the GDS with seal ring and fill, built from an empty `build/` in one `make final` and repeated exactly (runs r18 a, b and d, see below), the antenna ECO on the base's final database with its own sign-off configuration (`make antenna-eco`), the floorplan checks on the placed and final layouts, the clock skew and insertion check, the TopMetal2 spacing check, the check of signal wires above Metal5, the stricter antenna deck, the IR maps at both heavy workloads with the pad ring's drop, the scan simulations of the final netlist, the pinout check, the hand-off views (`make handoff`), the integration notes (doc/integration.rst), the proofs of two mutant survivors and the Murphi models of the FIFO reset handshake and the record buffer pipeline (model/). On the ECO's layout of run r18 d, setup, hold, recovery, removal, slew, load and clock-pin slew are met in every mode at every corner on the sign-off's own parasitics and the kit's Liberty views, and the stricter antenna deck finds no marker.
+
+Rebuilt exactly: the cause of the builds that did not repeat (r11 a, r17 d) was found and fixed (commit 98e88fb, run record r18, section Repeatable build). The ECO rounds ordered some lists of cells and nets by their Tcl handles, which spell the objects' addresses, so the order, and the names given to new buffers, followed the heap's layout, which moves with the environment and the paths. They now order them by name. Three builds of the fixed flow give the same final DEF (sha256 8b28ebc1…) and GDS (`make compare-build`): run r18 a, a clean build beside a load average of 20 to 26 on 15 cores, run r18 b, which rebuilt only the ECO rounds and the GDS on a copy of run r17 a's stages before them, and run r18 d, the release run's clean build. The antenna ECO of runs r18 b and d gave the same DEF (sha256 d2babd4e…) and GDS.
 
 Open, and why:
 
-- Antenna, stricter deck: `make antenna-strict` fails on run r17 a's GDS with 10 markers, all of one net, `net4004` (from `fanout4005`, a buf_1, to five loads), whose cumulative ratio of metal to gate area at the input of `fanout4004` is 200.51 against the deck's 200 (Metal2 117.0, Metal3 82.8, no diode counted); runs r16 c and r17 a route that net alike. The kit's own deck, which the sign-off runs, passes it, since it counts the driver's diffusion that only a higher metal joins. OpenROAD's own check reads 199.79 against 200 at that input, so the flow's post-route antenna repair, which runs only after a violation, left it. A diode on that net, placed by the flow, is not in release 1.1, since it changes the GDS and the extra DRC rules on a new GDS take over four hours. A stage that puts a diode at each gate within 5% of its limit mended it on run r17 b's database (run r17 c: no marker, setup +0.056 ns, hold +0.063 ns), but it is kept as a trial target only (`make antenna-margin`, commit d4e4963), since its clean build (r17 d) did not repeat runs r17 a and b (below).
-- Setup margin: +0.050 ns at the slow corner, from `expect_stage[1]` through bank 6's BIST compare into its register (run r17 a), at the 0.05 ns that the second ECO round aims at after its loss on routing, not above it.
-- Hold at the fast corner, +0.063 ns (run r17 a), ends on one of three scan inputs of `record_rest` to which the resizer refuses a delay cell (RSZ-3017); the repair left them over the 0.05 ns aimed at.
-- The sign-off's top_layer row (signoff/pending) starts with 'tool:': the command counts every port shape above Metal5, and the ports of this padded chip are its TopMetal2 bond pads, so all 61 signal pads count as routing on TopMetal2. `make check-top-layer` stands in for it: it reads the wires and vias of every signal net of the final database and fails on any above Metal5 (none in r17 a), and it rejects its two bad cases. Tried again under signoff 1.6d in runs r07 a to r13 b, r14 b, r15 c, r16 c and r17 a.
-- Rebuilt exactly is shown, not assured: runs r17 a and b, r16 c and d and r15 c and d each repeated exactly, and 33 repeats of r11 a's first ECO round (1 to 8 threads, address randomization off, allocator fill patterns) all agreed, but two builds left the common path in the first ECO round, with the same metrics for every stage before it: r11 a (against r13 a) and r17 d, a clean build of e461882 with a trial stage after the second round, whose round printed other sums than r17 a and b (run record r17). The cause is not known. The round prints sums of its placement, guides and route, so that a build that differs shows where.
+- Release 1.2 is not made. The drc group with the kit's extra rules (`signoff run signoff/tcf_chip_drc.toml -D layout=antenna`, its own `--out`) has not been run on the ECO's GDS: its deck 0 alone took 16,197 s on release 1.1's GDS, and the ECO's GDS of the release run existed from 05:13, too late for it to end before this candidate was committed. The release is written only after it passes on the release run's GDS.
+- The sign-off's top_layer row (signoff/pending) starts with 'tool:': the command counts every port shape above Metal5, and the ports of this padded chip are its TopMetal2 bond pads, so all 61 signal pads count as routing on TopMetal2. `make check-top-layer` stands in for it: it reads the wires and vias of every signal net of the final database and fails on any above Metal5 (none in r18 d's ECO layout), and it rejects its two bad cases. Tried again under signoff 1.6d in runs r07 a to r13 b, r14 b, r15 c, r16 c, r17 a, r18 b and r18 d.
+- The base's record item (signoff/pending): both configurations name the design `tcf_chip`, so the base's sign-off is held to the figures that the ECO's sign-off records, and the ECO's diodes add 4 excepted endpoints (1019 against 1015), which the check does not allow.
+- The antenna ECO mends with diodes only. A metal-only mend (the net routed again with a jump to a higher layer) was tried first: the global router's jumper pass reads the global routes and found nothing on them (run r18 c), and a new route without a jump moved the problem to other gates of the same nets. The router also moves neighbouring wires: the frozen check counts 246 nets routed again, against the 9 whose pins changed.
+- Hold at the fast corner, +0.063 ns (run r18 d), ends on one of three scan inputs of `record_rest` to which the resizer refuses a delay cell (RSZ-3017); the repair left them over the 0.05 ns aimed at.
 - The Liberty views of the hand-off cannot hold the `set_max_delay` from `spi_cs_n` to `spi_miso` of the constraints; doc/integration.rst, section Timing views, gives the bound that a user adds. The views' input checks carry the sign-off's derates.
-- A second balance of `core_clk` in the second ECO round was tried twice (runs r15 e and r16 t) and reverted both times: it lowered skew (0.459 and 0.550 ns) but left clock pins over 150 ps at the typical corner and a load over its limit. Run r17 a's skew is 0.507 ns against 0.6 without it.
+- A second balance of `core_clk` in the second ECO round was tried twice (runs r15 e and r16 t) and reverted both times: it lowered skew (0.459 and 0.550 ns) but left clock pins over 150 ps at the typical corner and a load over its limit. Run r18 d's skew is 0.506 ns against 0.6 without it.
 - The final-layout ceilings of 58% utilization and 51% channel density are the highest figures that routing has met (plan, section Final layout), not limits shown to route with margin. Global route of r16 c and of r17 a each needed 12 of its 30 extra rounds, and a build with two BIST compare registers a bank (r16 a and b) overflowed by one track in ten gcells at the mouths of the third column's channel.
-- The lock check applies only where the customer's locked limits lie beside the checkout, so it did not apply in the clean checkouts of r11 a, r13 a, r13 b, r15 c, r16 c and r17 a; it passed in the work tree (r14 b).
+- The lock check applies only where the customer's locked limits lie beside the checkout, so it did not apply in the clean checkouts of r11 a, r13 a, r13 b, r15 c, r16 c, r17 a and r18 d; it passed in the work tree (r14 b).
 
 ## RTL freeze
 
