@@ -116,7 +116,14 @@ also clears its byte count whenever it asserts ``io_rst_n`` itself.
 The timestamp is 32 bits and wraps every 2\ :sup:`32` instants. The FPGA
 extends it by counting wraps, which it sees as a timestamp lower than the one
 before. A wrap is missed only when no channel changes for a whole wrap
-period.
+period. Every capture enable also restarts the timestamp at 0, which the
+FPGA cannot tell from a wrap, so the host tells the FPGA of each enable.
+Records of the previous capture can still leave after the enable: at most
+five already read from the buffer (four in the record FIFO or in flight and
+one in the serializer), and the rest of the buffer unless the enabling write
+also clears it. For a clean boundary the host disables capture, waits until
+``STATUS.empty`` is 1 and a further microsecond, and then writes
+``CTRL.capture_enable`` and ``CTRL.buffer_clear`` together.
 
 The timestamps of the four parts start at their own enables, and the
 instant that each part counts as 0 depends on the clock phase at its enable.

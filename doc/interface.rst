@@ -312,9 +312,19 @@ master samples on these same edges.
    * - ``spi_sclk`` frequency
      -
      - 20 MHz
-   * - ``spi_mosi``, ``spi_cs_n`` change after a rising edge
+   * - ``spi_sclk`` high time
+     - 20 ns
+     -
+   * - ``spi_mosi`` change after a rising edge
      - 0 ns
      - half the period
+   * - ``spi_cs_n`` fall before rising edge 1
+     - half the period
+     -
+   * - ``spi_cs_n`` rise after the falling edge that follows the frame's last
+       rising edge
+     - 0 ns
+     -
    * - ``spi_miso`` change after its launching edge
      - 0 ns
      - half the period
@@ -336,10 +346,16 @@ arrived, and 0x0000 is sent otherwise. At 20 MHz the crossing takes a small
 part of the eight periods between edges 8 and 16. The value read is the
 register's content in the core cycle in which the request is served.
 
-A write request is raised at edge 32, with the address and data held. It is
-served after ``spi_cs_n`` rises, because the raising of ``spi_cs_n`` resets
-only the frame logic (bit counter, shift register and MISO register), never
-the request handshake.
+A write request is raised at edge 32, with the address and data held.
+
+A request is served in the ``core_clk`` cycle that begins on the third or
+fourth ``core_clk`` edge after the ``spi_sclk`` edge that raises it (edge 8
+for a read, edge 32 for a write). Behind the clock trees the request reaches
+the core's synchronizer up to 0.5 ns ahead of a ``core_clk`` edge that left
+the pins with it, so a ``core_clk`` edge up to 0.5 ns before the ``spi_sclk``
+edge can count as the first. A write is served whether or not ``spi_cs_n``
+has risen, because the rise of ``spi_cs_n`` resets only the frame logic (bit
+counter, shift register and MISO register), never the request handshake.
 
 A frame with fewer than 32 rising edges is an abort. A read raised at edge 8
 still completes, with the side effects of the read. A write is raised only
@@ -498,10 +514,13 @@ count words that were never written.
        SPI request handshake are reset. The ``samp_clk`` halves of both FIFOs
        flush when they see the core half reset. Sample words are discarded
        until the sample FIFO reopens. The record in the serializer is
-       finished. Records in the record FIFO are lost with the rest of the core
-       state and are not counted, since ``DROPPED`` is reset too. SPI frames
-       do nothing while ``rst_n`` is low, so reads return 0x0000 and writes
-       are lost.
+       finished. The ``samp_clk`` half of the record FIFO closes two to four
+       ``samp_clk`` edges after ``rst_n`` falls, and the serializer can
+       start one more record from it until then. The other records in the
+       record FIFO are lost with the rest of the core state and are not
+       counted, since ``DROPPED`` is reset too. An SPI frame that lies wholly
+       within ``rst_n`` low does nothing, so a read returns 0x0000 and a
+       write is lost.
    * - ``io_rst_n`` low
      - 4 ``samp_clk`` periods (40 ns)
      - The input registers, the ``samp_clk`` halves of both FIFOs and the
@@ -509,12 +528,14 @@ count words that were never written.
        sent is cut. The core sees the flush through its synchronizers. If
        capture is enabled it clears ``CTRL.capture_enable`` and sets
        ``STATUS.io_reset_stop``. Records held in the record FIFO, and reads
-       in flight towards it, are counted in ``DROPPED``. The record being
-       cut is counted as well only when the serializer took it within the
-       read pointer's crossing delay before the reset, so ``DROPPED`` may
-       include it or not. The buffer keeps its records, and the
-       drain goes on with the oldest unread record when the record FIFO
-       reopens. All other registers keep their values.
+       in flight towards it, are counted in ``DROPPED``. The count is
+       complete ten ``core_clk`` cycles after ``io_rst_n`` falls, so a
+       buffer clear served within that time can be followed by counts of
+       this reset. The record being cut is counted as well only when the
+       serializer took it within the read pointer's crossing delay before
+       the reset, so ``DROPPED`` may include it or not. The buffer keeps its
+       records, and the drain goes on with the oldest unread record when the
+       record FIFO reopens. All other registers keep their values.
    * - ``spi_cs_n`` high
      - one ``spi_sclk`` period
      - The SPI frame logic is reset and ``spi_miso`` is not driven. The
@@ -522,10 +543,10 @@ count words that were never written.
        completes.
 
 No port accepts a transfer while the logic behind it is in reset. Sample
-words are discarded until the sample FIFO is open. An SPI frame does nothing
-while ``rst_n`` is low. No record is sent from a closed record FIFO, so
-``rec_valid`` stays low while ``io_rst_n`` is low and until the record FIFO
-reopens. After either reset ends, sample words are taken again from the
+words are discarded until the sample FIFO is open. An SPI frame that lies
+wholly within ``rst_n`` low does nothing. No record is sent from a closed
+record FIFO, so ``rec_valid`` stays low while ``io_rst_n`` is low and until
+the record FIFO reopens. After either reset ends, sample words are taken again from the
 first ``samp_clk`` edge at which the sample FIFO is open, and the drain
 sends again as soon as the record FIFO is open.
 
@@ -533,9 +554,10 @@ After ``rst_n`` rises the core leaves reset on the second ``core_clk`` edge.
 The SPI half of the handshake is released within the first two ``spi_sclk``
 edges of the next frame, before any request can be raised, so the first
 frame that begins after ``rst_n`` has risen is served normally. A frame
-during which ``rst_n`` is low at some point has an open outcome within these
-limits: a write takes effect once or not at all, and a read returns 0x0000
-or the register's value.
+during which ``rst_n`` falls or rises has an open outcome within these
+limits: a write takes effect once or not at all, and a read returns a value
+whose set bits are a subset of the register's (0x0000 and the value itself
+among them).
 
 ``STATUS.io_reset_stop`` is set when the core half of the sample FIFO starts
 to flush for a ``samp_clk`` domain reset while capture is enabled, or in the

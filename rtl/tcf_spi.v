@@ -114,7 +114,7 @@ module tcf_spi (
   );
 
   // the held request is cleared by the core reset only, never by spi_cs_n,
-  // because a write raised at edge 32 is served after the master deselects
+  // because a write raised at edge 32 can be served after the master deselects
   always @(posedge request_clk or negedge hs_rst_n)
     if (!hs_rst_n) begin
       req_toggle <= 1'b0;
