@@ -503,3 +503,5 @@ clean:
 include flow/integration.mk
 
 include flow/antenna.mk
+
+include flow/reset_spread.mk

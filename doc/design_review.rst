@@ -28,10 +28,14 @@ First review
      - high
      - Each half is cleared only by its own reset. The partner's reset
        reaches it as a held, synchronized request that flushes it, and both
-       halves reopen after a two-way acknowledge (revised by S4).
+       halves reopen after a two-way acknowledge (revised by S4). The
+       partner's pointer passes one register more than its flag, which
+       holds while the flag arrives within one partner period of the
+       earliest pointer bit (plan, section Crossings).
      - ``+test=reset_core``, ``+test=reset_io``, ``+test=reset_all``, each
        in mid-traffic, in every cycle of a FIFO transfer and with
-       ``samp_clk`` stopped
+       ``samp_clk`` stopped, and ``make check-reset-spread`` on the released
+       layout
    * - R2
      - A write's request toggle flips at edge 32, and the master raises
        ``spi_cs_n`` 25 ns later, before the core has acted. The frame reset
@@ -196,9 +200,11 @@ Second review
      - Each FIFO half is cleared asynchronously only by its own reset. The
        partner's reset arrives as a held pend flag through a synchronizer,
        clears the half synchronously, and both reopen after a two-way
-       acknowledge.
+       acknowledge. The bound on the flag's arrival against the pointer's
+       is that of R1.
      - ``+test=reset_io``, ``+test=reset_core`` (reset at every phase of
-       the other clock), and the sign-off clock-domain crossing check
+       the other clock), the sign-off clock-domain crossing check and
+       ``make check-reset-spread``
    * - S5
      - ``io_rst_n`` is held low for 1 us during capture. About 100 words
        never arrive, capture stays enabled, and every later record is

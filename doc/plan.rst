@@ -187,6 +187,71 @@ The constraints give the Gray pointer buses and the held handshake data a
 maximum data-path delay of one period of the receiving clock, so that no
 crossing is left unconstrained.
 
+Reset assertion at the partner synchronizers
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each FIFO half is cleared by its own domain's reset while the partner half
+runs. The assertion sets the half's pend flag and clears its Gray pointer
+through the flops' preset and clear arcs. The partner takes the flag through
+its two-flop flag synchronizer, and the pointer through its two-flop pointer
+synchronizer and the pointer copy register, one register more. A pointer bit
+that reaches its synchronizer just before partner edge E1 can be taken at
+E1 and reach the copy register at E3. The flag then has to be taken by
+edge E2 at the latest, so that the partner closes at E3, in the same edge at
+which the copy takes the partly cleared pointer, and never counts from it.
+With t\ :sub:`flag` the latest arrival of the assertion at the flag
+synchronizer and t\ :sub:`pointer` the earliest at one bit of the pointer
+synchronizer, each less the partner clock's arrival at its own flop, every
+bit must meet
+
+.. math::
+
+   t_\mathrm{flag} - t_\mathrm{pointer} \le 0.97\,T - t_\mathrm{setup} - t_\mathrm{hold}
+
+where T is the partner's period, 0.03 T its setup uncertainty,
+t\ :sub:`setup` the flag flop's setup time and t\ :sub:`hold` the pointer
+flop's hold time, taken from the timed paths at each corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 22 36
+
+   * - Half that is reset
+     - Reset
+     - Partner clock, T
+     - Flag and pointer
+   * - sample FIFO, write half
+     - ``io_rst_n``
+     - ``core_clk``, 7.5 ns
+     - ``write_pend``, ``write_pointer_gray``
+   * - sample FIFO, read half
+     - ``rst_n``
+     - ``samp_clk``, 10 ns
+     - ``read_pend``, ``read_pointer_gray``
+   * - record FIFO, write half
+     - ``rst_n``
+     - ``samp_clk``, 10 ns
+     - ``write_pend``, ``write_pointer_gray``
+   * - record FIFO, read half
+     - ``io_rst_n``
+     - ``core_clk``, 7.5 ns
+     - ``read_pend``, ``read_pointer_gray``
+
+The mode constraints leave the preset and clear arcs untimed, as the
+sign-off does. ``make check-reset-spread`` times the fall of each reset pad
+through them at the slow, typical and fast corners on the sign-off's own
+parasitics of the released layout, with the on-chip variation of the mode
+constraints (constraints/tcf_chip_reset.sdc). It fails when a bit is over
+the bound or a path is not found, and ``make signoff`` runs it with the
+other own checks.
+
+No other flop that one domain's reset clears is read by a synchronizer of a
+domain that keeps running. The acknowledge flags of each FIFO half are 0
+whenever both halves are open, so a reset does not change them. Both halves
+of the SPI request handshake are cleared by ``rst_n``, so neither runs while
+the other is cleared, and a frame across ``rst_n`` has the open outcome that
+:doc:`interface` gives.
+
 Floorplan
 ---------
 
