@@ -351,11 +351,11 @@ A write request is raised at edge 32, with the address and data held.
 A request is served in the ``core_clk`` cycle that begins on the third or
 fourth ``core_clk`` edge after the ``spi_sclk`` edge that raises it (edge 8
 for a read, edge 32 for a write). Behind the clock trees the request reaches
-the core's synchronizer up to 0.5 ns ahead of a ``core_clk`` edge that left
-the pins with it, so a ``core_clk`` edge up to 0.5 ns before the ``spi_sclk``
-edge can count as the first. A write is served whether or not ``spi_cs_n``
-has risen, because the rise of ``spi_cs_n`` resets only the frame logic (bit
-counter, shift register and MISO register), never the request handshake.
+the core's synchronizer ahead of a ``core_clk`` edge that left the pins with
+it, so a ``core_clk`` edge up to 1 ns before the ``spi_sclk`` edge can count
+as the first. A write is served whether or not ``spi_cs_n`` has risen,
+because the rise of ``spi_cs_n`` resets only the frame logic (bit counter,
+shift register and MISO register), never the request handshake.
 
 A frame with fewer than 32 rising edges is an abort. A read raised at edge 8
 still completes, with the side effects of the read. A write is raised only
