@@ -29,8 +29,8 @@ First review
      - Each half is cleared only by its own reset. The partner's reset
        reaches it as a held, synchronized request that flushes it, and both
        halves reopen after a two-way acknowledge (revised by S4). The
-       partner's pointer passes one register more than its flag, which
-       holds while the flag arrives within one partner period of the
+       partner takes the pointer one register later than the flag, which
+       is safe while the flag arrives within one partner period of the
        earliest pointer bit (plan, section Crossings).
      - ``+test=reset_core``, ``+test=reset_io``, ``+test=reset_all``, each
        in mid-traffic, in every cycle of a FIFO transfer and with

@@ -546,9 +546,9 @@ No port accepts a transfer while the logic behind it is in reset. Sample
 words are discarded until the sample FIFO is open. An SPI frame that lies
 wholly within ``rst_n`` low does nothing. No record is sent from a closed
 record FIFO, so ``rec_valid`` stays low while ``io_rst_n`` is low and until
-the record FIFO reopens. After either reset ends, sample words are taken again from the
-first ``samp_clk`` edge at which the sample FIFO is open, and the drain
-sends again as soon as the record FIFO is open.
+the record FIFO reopens. After either reset ends, sample words are taken
+again from the first ``samp_clk`` edge at which the sample FIFO is open, and
+the drain sends again as soon as the record FIFO is open.
 
 After ``rst_n`` rises the core leaves reset on the second ``core_clk`` edge.
 The SPI half of the handshake is released within the first two ``spi_sclk``

@@ -256,6 +256,14 @@ the run did not produce.
      - -
      - -
      - -
+   * - r19_reset_spread (a, b)
+     - the bound on the reset assertion at the FIFO partner synchronizers and its check on release 1.2's candidate layout, rebuilt exactly on a new machine (a, and b from a clean clone): worst margin 6.285 ns; the base's and the ECO's sign-off as in run r18 d
+     - +0.089
+     - 0
+     - +0.063
+     - 0
+     - 0 (kit's main and density decks)
+     - 485,475 final
 
 Records of runs that built no flow stage, and so have no row above:
 r10_logic_band (figures of the r09 a layout that decide the logic band's

@@ -2,14 +2,14 @@
 
 Baluster-TCF is a 16-channel timing-capture chip for a benchtop logic analyzer, in IHP SG13G2. It samples each channel at 200 MS/s on a 100 MHz source-synchronous bus, removes each channel's calibrated skew, flags pulses narrower than the programmed sample period, and stores a 64-bit record for every 5 ns instant at which some channel changes. Records wait in a 2,048-entry buffer of eight 256x64 SRAM banks and leave on an 8-bit source-synchronous bus; an SPI port reaches the registers and starts the memory BIST. The core runs at 133 MHz. The chip is one flat level, `tcf_chip`: 79 pads, the core `tcf_core` and the eight banks.
 
-![tcf_chip, run r18 d, the antenna ECO on release 1.2's base](runs/r18_release_1_2.png)
+![tcf_chip, run r19 a, the antenna ECO's layout, the same as run r18 d's](runs/r19_reset_spread.png)
 
-**Release 1.2 is not made.** Its candidate is the commit "Release 1.2 candidate: runs r18 a to d", and the run record is runs/r18_release_1_2.rst. Run r18 d is a clean checkout built from an empty `build/` at 8 threads: `make signoff SIGNOFF_FLAGS=--record` built the base and the antenna ECO and ran the sign-off on both configurations and the own checks on the ECO's layout, and `make handoff LAYOUT=antenna` wrote and read back the ECO's views. The verdicts:
+**Release 1.2 is not made**, and the design is **not signed off**. Its candidate is the commit "Release 1.2 candidate: runs r18 a to d" (run record runs/r18_release_1_2.rst). Main has since corrected or completed six statements of the interface and the integration notes and added the bound on the reset assertion at the FIFO partner synchronizers, with its own check, `make check-reset-spread` (plan, section Crossings). Run r19 a (runs/r19_reset_spread.rst) rebuilt the candidate's layout exactly from an empty `build/` at 8 threads, the same final and ECO DEF as run r18 d, so the layout did not change, and `make signoff` judged it again (the clean clone of run r19 b gave the same layout and, without the locked limits beside it, the same verdicts with lock not applicable):
 
-    SIGNOFF FAIL tcf_chip (not signed off): 27 passed; failed: record; open: routing; not applicable: lock, frozen, rebuilt, levels, faults
-    SIGNOFF OPEN tcf_chip (not signed off): 28 passed; open: routing; not applicable: lock, rebuilt, levels, faults, record
+    SIGNOFF FAIL tcf_chip (not signed off): 28 passed; failed: record; open: routing; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN tcf_chip (not signed off): 30 passed; open: routing; not applicable: rebuilt, levels, faults
 
-The first line is the base's configuration (signoff/tcf_chip.toml), the second the antenna ECO's (signoff/tcf_chip_eco.toml), whose layout is the one released. The ECO is open only on the sign-off's top_layer row, whose reason starts with 'tool:', and its frozen check and its own targets pass. The base fails only its record item, which holds it to the figures that the ECO's run recorded in runs/signoff.csv: the ECO's diodes add 4 excepted endpoints (see below). The project's own checks on the ECO's layout pass, 13 of 13, the stricter antenna deck among them (no marker). Run r18 d did not go as `make signoff` means it to (the base's run stopped at its start, and a pending row was removed and both configurations run again by hand); run record r18, section Release run, says what was run and how. The drc group with the kit's extra rules has not been run on the ECO's GDS (it takes over four hours), and release 1.2 is written only after it passes. The design is **not signed off**.
+The first line is the base's configuration (signoff/tcf_chip.toml), the second the antenna ECO's (signoff/tcf_chip_eco.toml), whose layout is the one released. The ECO is open only on the sign-off's top_layer row, whose reason starts with 'tool:', and its frozen check and its own targets pass. The base fails only its record item, which holds it to the figures that the ECO's run recorded in runs/signoff.csv: the ECO's diodes add 4 excepted endpoints (see below). The project's own checks on the ECO's layout pass, 15 of 15 in run r19 a, the stricter antenna deck (no marker) and the reset spread (worst margin 6.285 ns) among them. The drc group with the kit's extra rules has not been run on the ECO's GDS (it takes over four hours), and release 1.2 is written only after it passes.
 
 Release 1.2's candidate changes release 1.1 in three ways. The ECO rounds order their cells and nets by name, not by their Tcl handles, whose order followed the heap: that was the cause of the builds that did not repeat (r11 a, r17 d), and three builds of the new flow, one beside a heavy load, gave the same final DEF and GDS. The flow's layout with that fix is release 1.2's base, signed off in full (runs r18 b and d). The released layout is an ECO on the base's final database (`make antenna-eco`, eco/antenna.tcl) that puts a diode at each gate within 5% of an antenna limit (13 diodes), with its own sign-off configuration (signoff/tcf_chip_eco.toml) whose frozen check holds every cell of the base in place. And `make ir-map` gives each pad only the power that it draws from the core rails (plan, sections Power grid and IR maps).
 
@@ -19,7 +19,7 @@ Release 1.2's candidate changes release 1.1 in three ways. The ECO rounds order 
 
 ## Targets and results
 
-Figures come from the antenna ECO's layout in run r18 d (release 1.2's candidate) unless the last column names another run; runs/ holds each record.
+Figures come from the antenna ECO's layout in run r18 d (release 1.2's candidate) unless the last column names another run; run r19 a rebuilt that layout exactly, and its sign-off read the same figures. runs/ holds each record.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -38,6 +38,7 @@ Figures come from the antenna ECO's layout in run r18 d (release 1.2's candidate
 | Setup, slow corner, func and bist | 0 ns | +0.089 ns (`expect_stage[1]` to `bank_mismatch[6]`; the base +0.084) | signoff `slack` |
 | Setup, shift | 0 ns | met | signoff `slack` |
 | Hold, every mode | 0 ns | +0.063 ns at the fast corner (`rec_d[3]` to the scan input of `record_rest[6]`; 0.3 ps under the base's), +0.226 ns at the slow | signoff `slack` |
+| Reset assertion at the FIFO partner synchronizers (plan, section Crossings) | the flag within 0.97 T less the flag flop's setup and the pointer flop's hold of the earliest pointer bit, every half pair at every corner | met: worst margin 6.285 ns (record FIFO read half, slow corner); at the slow corner 6.765 ns for the sample FIFO's write half, 8.340 for its read half and 8.660 for the record FIFO's write half; the late flag and the untimed arcs are rejected | r19 a, `make check-reset-spread` |
 | Recovery and removal | 0 ns | met (recovery +2.638 ns at the slow corner, removal +0.122 ns at the fast) | signoff `slack` |
 | Slew, load and fanout | the kit's limits | met | signoff `electrical` |
 | Clock-pin slew at the typical corner | 150 ps | met on all 4,034 pins (at most 132.7 ps) | signoff `clocks` |
@@ -56,26 +57,26 @@ Figures come from the antenna ECO's layout in run r18 d (release 1.2's candidate
 | Memory BIST on the final netlist | passes every bank | passes (`+test=bist` in gatesim) | signoff `gatesim` |
 | Pinout against the pad ring | every pad | 79 of 79 pads match doc/pinout.rst | `make check-pinout` |
 | Hand-off views read back | every view | every view read back (GDS, LEF, Liberty of three corners, two netlists, SPEF of three corners annotating 23,840 of 23,840 routed nets, SDC of three modes); the Liberty views' port errors are listed below | `make handoff` |
-| Rebuilt exactly | the same layout from an empty `build/` | runs r18 a (beside a heavy load), b and d: the same final DEF and GDS; the antenna ECO of runs r18 b and d the same DEF and GDS | `make compare-build` |
+| Rebuilt exactly | the same layout from an empty `build/` | runs r18 a (beside a heavy load), b and d: the same final DEF and GDS; the antenna ECO of runs r18 b and d the same DEF and GDS; runs r19 a (a new machine) and r19 b (a clean clone beside it) the same final and ECO DEF and GDS | `make compare-build`, sha256 |
 | Antenna ECO held to the base | no cell of the base moved, removed or resized; setup and hold within 10 ps of the base's in every mode | frozen 8 of 8 (0 cells added, removed, resized or moved as the check counts them, 246 nets rerouted); goals 17 of 17 | signoff `frozen`, `goals` (signoff/tcf_chip_eco.toml) |
 
 ## What is closed and what is open
 
-Closed: the specification (doc/), the reference model and the self-checking top-level testbench (tb/), the RTL of every unit of the architecture (frozen, see below), the constraints of the modes `func`, `shift` and `bist` (constraints/), the flow from synthesis through scan, clock trees, routing, two ECO rounds and the GDS with seal ring and fill, built from an empty `build/` in one `make final` and repeated exactly (runs r18 a, b and d, see below), the antenna ECO on the base's final database with its own sign-off configuration (`make antenna-eco`), the floorplan checks on the placed and final layouts, the clock skew and insertion check, the TopMetal2 spacing check, the check of signal wires above Metal5, the stricter antenna deck, the IR maps at both heavy workloads with the pad ring's drop, the scan simulations of the final netlist, the pinout check, the hand-off views (`make handoff`), the integration notes (doc/integration.rst), the proofs of two mutant survivors and the Murphi models of the FIFO reset handshake and the record buffer pipeline (model/). On the ECO's layout of run r18 d, setup, hold, recovery, removal, slew, load and clock-pin slew are met in every mode at every corner on the sign-off's own parasitics and the kit's Liberty views, and the stricter antenna deck finds no marker.
+Closed: the specification (doc/), the reference model and the self-checking top-level testbench (tb/), the RTL of every unit of the architecture (frozen, see below), the constraints of the modes `func`, `shift` and `bist` (constraints/), the flow from synthesis through scan, clock trees, routing, two ECO rounds and the GDS with seal ring and fill, built from an empty `build/` in one `make final` and repeated exactly (runs r18 a, b and d, see below), the antenna ECO on the base's final database with its own sign-off configuration (`make antenna-eco`), the floorplan checks on the placed and final layouts, the clock skew and insertion check, the TopMetal2 spacing check, the check of signal wires above Metal5, the stricter antenna deck, the bound on the reset assertion at the FIFO partner synchronizers and its check, the IR maps at both heavy workloads with the pad ring's drop, the scan simulations of the final netlist, the pinout check, the hand-off views (`make handoff`), the integration notes (doc/integration.rst), the proofs of two mutant survivors and the Murphi models of the FIFO reset handshake and the record buffer pipeline (model/). On the ECO's layout of run r18 d, setup, hold, recovery, removal, slew, load and clock-pin slew are met in every mode at every corner on the sign-off's own parasitics and the kit's Liberty views, and the stricter antenna deck finds no marker.
 
 Rebuilt exactly: the cause of the builds that did not repeat (r11 a, r17 d) was found and fixed (commit 98e88fb, run record r18, section Repeatable build). The ECO rounds ordered some lists of cells and nets by their Tcl handles, which spell the objects' addresses, so the order, and the names given to new buffers, followed the heap's layout, which moves with the environment and the paths. They now order them by name. Three builds of the fixed flow give the same final DEF (sha256 8b28ebc1…) and GDS (`make compare-build`): run r18 a, a clean build beside a load average of 20 to 26 on 15 cores, run r18 b, which rebuilt only the ECO rounds and the GDS on a copy of run r17 a's stages before them, and run r18 d, the release run's clean build. The antenna ECO of runs r18 b and d gave the same DEF (sha256 d2babd4e…) and GDS.
 
 Open, and why:
 
-- Release 1.2 is not made. The drc group with the kit's extra rules (`signoff run signoff/tcf_chip_drc.toml -D layout=antenna`, its own `--out`) has not been run on the ECO's GDS: its deck 0 alone took 16,197 s on release 1.1's GDS, and the ECO's GDS of the release run existed from 05:13, too late for it to end before this candidate was committed. The release is written only after it passes on the release run's GDS.
-- The sign-off's top_layer row (signoff/pending) starts with 'tool:': the command counts every port shape above Metal5, and the ports of this padded chip are its TopMetal2 bond pads, so all 61 signal pads count as routing on TopMetal2. `make check-top-layer` stands in for it: it reads the wires and vias of every signal net of the final database and fails on any above Metal5 (none in r18 d's ECO layout), and it rejects its two bad cases. Tried again under signoff 1.6d in runs r07 a to r13 b, r14 b, r15 c, r16 c, r17 a, r18 b and r18 d.
+- Release 1.2 is not made. The drc group with the kit's extra rules (`signoff run signoff/tcf_chip_drc.toml -D layout=antenna`, its own `--out`) has not been run on the ECO's GDS, in run r18 d or r19 a: its deck 0 alone took 16,197 s on release 1.1's GDS. The release is written only after it passes on a release run's GDS.
+- The sign-off's top_layer row (signoff/pending) starts with 'tool:': the command counts every port shape above Metal5, and the ports of this padded chip are its TopMetal2 bond pads, so all 61 signal pads count as routing on TopMetal2. `make check-top-layer` stands in for it: it reads the wires and vias of every signal net of the final database and fails on any above Metal5 (none in r18 d's ECO layout), and it rejects its two bad cases. Tried again under signoff 1.6d in runs r07 a to r13 b, r14 b, r15 c, r16 c, r17 a, r18 b, r18 d and r19 a.
 - The base's record item (signoff/pending): both configurations name the design `tcf_chip`, so the base's sign-off is held to the figures that the ECO's sign-off records, and the ECO's diodes add 4 excepted endpoints (1019 against 1015), which the check does not allow.
 - The antenna ECO mends with diodes only. A metal-only mend (the net routed again with a jump to a higher layer) was tried first: the global router's jumper pass reads the global routes and found nothing on them (run r18 c), and a new route without a jump moved the problem to other gates of the same nets. The router also moves neighbouring wires: the frozen check counts 246 nets routed again, against the 9 whose pins changed.
 - Hold at the fast corner, +0.063 ns (run r18 d), ends on one of three scan inputs of `record_rest` to which the resizer refuses a delay cell (RSZ-3017); the repair left them over the 0.05 ns aimed at.
 - The Liberty views of the hand-off cannot hold the `set_max_delay` from `spi_cs_n` to `spi_miso` of the constraints; doc/integration.rst, section Timing views, gives the bound that a user adds. The views' input checks carry the sign-off's derates.
 - A second balance of `core_clk` in the second ECO round was tried twice (runs r15 e and r16 t) and reverted both times: it lowered skew (0.459 and 0.550 ns) but left clock pins over 150 ps at the typical corner and a load over its limit. Run r18 d's skew is 0.506 ns against 0.6 without it.
 - The final-layout ceilings of 58% utilization and 51% channel density are the highest figures that routing has met (plan, section Final layout), not limits shown to route with margin. Global route of r16 c and of r17 a each needed 12 of its 30 extra rounds, and a build with two BIST compare registers a bank (r16 a and b) overflowed by one track in ten gcells at the mouths of the third column's channel.
-- The lock check applies only where the customer's locked limits lie beside the checkout, so it did not apply in the clean checkouts of r11 a, r13 a, r13 b, r15 c, r16 c, r17 a and r18 d; it passed in the work tree (r14 b).
+- The lock check applies only where the customer's locked limits lie beside the checkout, so it did not apply in the clean checkouts of r11 a, r13 a, r13 b, r15 c, r16 c, r17 a, r18 d and r19 b; it passed in the work tree (r14 b and r19 a).
 
 ## RTL freeze
 
@@ -99,6 +100,7 @@ The test command is `make ci`. It runs the unit benches, the sign-off's lock, de
 | `make timing` | worst paths of a database in every mode at both corners, one corner loaded at a time |
 | `make check-floorplan`, `check-floorplan-final` | floorplan and scan targets on the placed or final database |
 | `make check-clocks` | skew and insertion delay from the pad, per domain, mode and corner, on the sign-off's parasitics of each corner |
+| `make check-reset-spread`, `test-check-reset-spread` | the assertion of each FIFO half's reset at its partner's flag and pointer synchronizers, through the preset and clear arcs, at every corner on the sign-off's parasitics, and the two cases it must reject |
 | `make compare-build OTHER=DIR`, `test-compare-build` | the final DEF and GDS of another build folder against this one's, and the moved cell and unfilled GDS it must reject |
 | `make check-tm2`, `test-check-tm2` | TopMetal2 spacing as the kit's TM2.bR, and the case it must reject |
 | `make scan-final` | scan shift, capture and four-state simulations of the final netlist |
